@@ -84,3 +84,10 @@ load_ff = 20.0
 figure = "line_time_ratio"
 value = "bench_line_cycles / (2048 / bench_lanes + 24)"
 max = 1.0
+
+# OUTLINE
+# Fixed at RTL freeze from the routed design at 62% utilization: die 3481.44 x 1179.36 um.
+
+[[goal]]
+figure = "die_area_um2"
+max = 4106000
