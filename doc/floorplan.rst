@@ -12,9 +12,10 @@ Outline
 -------
 
 The core is sized from one figure, the area of the placed and repaired cells, at a utilization of 62% and
-an aspect ratio of 3:1. Until RTL freeze that area is the plan's estimate of 1.6 mm2. At freeze it becomes
-the measured area of the first full pass (scan, clock tree and repair buffers included), and the outline is
-then fixed. The finish stage writes that area, the utilization of the routed layout and the core that the
+an aspect ratio of 3:1. Until RTL freeze that area was the plan's estimate of 1.6 mm2. At freeze it became
+the measured area of the first full pass, 1,681,007 um2 with scan, clock tree and repair buffers included
+(run R03), and the outline was then fixed. The die area of 4,105,871 um2 is held as a goal of the sign-off
+limits. The finish stage writes that area, the utilization of the routed layout and the core that the
 routed cells would take at 62% into ``utilization.rpt`` beside its database.
 
 .. list-table::
@@ -24,16 +25,16 @@ routed cells would take at 62% into ``utilization.rpt`` beside its database.
      - Value
    * - Macro area, 8 x 784.48 x 118.78 + 416.64 x 118.78 um2
      - 794,933 um2
-   * - Core area, (1,600,000 + 794,933) / 0.62
-     - 3.863 mm2
+   * - Core area, (1,681,007 + 794,933) / 0.62
+     - 3.993 mm2
    * - Core width, sqrt(3 x area), rounded up to the 0.48 um site
-     - 3404.64 um (7,093 sites)
+     - 3461.28 um (7,211 sites)
    * - Core height, width / 3, rounded up to the 3.78 um row
-     - 1137.78 um (301 rows)
+     - 1156.68 um (306 rows)
    * - Die, with margins of 10.08 um (x) and 11.34 um (y)
-     - 3424.80 x 1160.46 um
+     - 3481.44 x 1179.36 um
    * - Middle band, core height less two macro rows
-     - 900.22 um
+     - 919.12 um
 
 The margins are whole numbers of sites and rows (21 sites, 3 rows) and of routing tracks, so rows and
 tracks start in step at the core's corner. Tracks on Metal1 to Metal5 use a pitch of 0.48 um in x and
@@ -44,7 +45,7 @@ Macro rows
 
 A row needs 130 um for its pin window, four macros of 784.48 um and four gaps of 10 um, which is
 3307.92 um. Each macro is moved east to the next site, so the rows end at 3309.28 um from the core's west
-edge and leave about 95 um free at the east end. The north row is R0, with its pins on the bottom edge.
+edge and leave about 152 um free at the east end. The north row is R0, with its pins on the bottom edge.
 The south row is mirrored about x (MX), which puts its pins on the top edge. Neither row may be rotated,
 because the macros' supply pins run upright on Metal4 and only horizontal Metal5 straps can cross them.
 
@@ -60,7 +61,7 @@ because the macros' supply pins run upright on Metal4 and only horizontal Metal5
      - ``u_edge_mem1`` (10.08), ``u_plane_mem1`` (804.96), pin window (1599.44), ``u_strip_mem2`` (1739.52),
        ``u_strip_mem3`` (2534.40)
    * - Middle band, R0
-     - ``u_grid_mem`` (2998.08), flush with the east edge, its bottom edge at y = 521.64 um
+     - ``u_grid_mem`` (3054.72), flush with the east edge, its bottom edge at y = 529.20 um
 
 The four strip banks cover x = 1.74 to 3.32 mm in both rows, over the warp in the east half of the band,
 and the edge and plane banks cover the west half over the edge setup, coverage and corner turn. The south
@@ -74,8 +75,48 @@ wrapper's instance name, so they hold for either hierarchy separator.
 Keep-outs and capture regions
 -----------------------------
 
-Rows are cut within 5 um of a macro's sides and 2 um of its top and bottom. This keeps the 10 um gaps
-between macros free of cells, and leaves the first row at 2.18 um from each pin edge.
+The keep-out around each macro comes from the kit's well rule NW.b1, which asks for 1.8 um of PWell
+between NWells of different nets. The sign-off deck takes a macro's NWell and the cells' NWell as
+different nets, so every row must keep that distance to the macro in either orientation. We measured the
+NWell of the kit's layouts against their boundaries:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - NWell past the boundary
+   * - 256x64 and 256x32 SRAM, R0
+     - 0.225 um past the south (pin) edge, flush with the north, west and east edges
+   * - Every standard cell used
+     - 0.39 um past the VDD edge of the row, 0.30 um past the west and east ends
+
+A row whose VDD edge faces a macro therefore needs the following keep-out. A row that turns its VSS edge to
+the macro is further away by the 1.6 um of PWell inside the cell, so the VDD case decides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro edge
+     - Keep-out
+   * - South edge of an R0 macro, north edge of an MX macro
+     - 1.8 + 0.39 + 0.225 = 2.415 um
+   * - North edge of an R0 macro, south edge of an MX macro
+     - 1.8 + 0.39 = 2.19 um
+   * - West and east edges
+     - 1.8 + 0.30 = 2.1 um
+
+The row cutter takes one halo for the top and bottom of every macro and one for its sides, so the flow
+settings derive 2.415 um and 2.1 um from the rule and the measured overhangs. The side halo stays at the
+5 um of the earlier layouts, which also keeps the 10 um gaps between macros free of cells. Rows lie on a
+3.78 um grid from the core's bottom edge, and the halo cuts the first row beyond each macro row, so the
+first row stands 5.96 um from the pin edges of the north and south rows and 5.96 um above the grid memory.
+Below the grid memory, whose bottom edge lies on the row grid, the first row ends 3.78 um away. With the
+earlier halo of 2 um the first row above the grid memory stood 2.18 um from it, and that row's NWell came
+within 1.79 um of the macro's, which failed NW.b1 at 132 places.
+
+``scripts/check_floorplan.py`` measures the same overhangs from the kit's layouts, fails if a settings halo
+is under the derived keep-out, and checks every row of the DEF in both orientations against the NWell of
+every macro.
 
 The read of every macro ends at its capture register (``read_data_q``) with about 0.3 ns to spare at the
 slow corner, so the 64 (or 32) capture flops of each macro are fenced into an exclusive region four rows
@@ -87,21 +128,35 @@ buffers, join no region.
 Pins
 ----
 
+The pin order file (``flow/windward/pin_order.txt``) gives every signal pin's side and layer, west to east
+within its window. The floorplan reads it and spreads each side's slots evenly over the window, on the
+Metal4 track grid, and the floorplan check holds the placed pins to it. Buses run in bit order, each
+interface keeps its handshake beside its data, and a free slot separates interfaces. The test ports sit at
+the west end of the north window, and ``clk`` stands in the middle of the south window with a free slot on
+either side.
+
 .. list-table::
    :header-rows: 1
 
    * - Window
-     - Ports
+     - West to east
      - Count
+     - Pitch
    * - North, x = 10.08 to 140.08 um
-     - ``s_axis_*``, ``ring_*``, ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
+     - ``test_mode``, ``scan_en``, ``scan_in[0:15]``, ``scan_out[0:15]``, ``ring_rst_n``,
+       ``ring_in_data[0:7]``, ``ring_in_valid``, ``ring_clk``, ``ring_out_valid``, ``ring_out_data[0:7]``,
+       ``s_axis_tdata[0:63]``, ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tready``
      - 121
+     - 0.96 um
    * - South, x = 1599.44 to 1729.44 um
-     - ``plane_*``, ``clk``, ``rst_n``
+     - ``plane_data[0:31]``, ``rst_n``, ``clk``, ``plane_data[32:63]``, ``plane_valid``, ``plane_last``,
+       ``plane_ready``
      - 69
+     - 1.44 um
 
-Pins lie on Metal2 and Metal4, at least two tracks apart. A 130 um window has about 135 places on each of
-the two layers, so the north window is a little under half full.
+Every signal pin is a 0.2 x 0.72 um shape on Metal4. The other vertical layer, Metal2, is the most crowded
+one near the cells, and global routing keeps 65% of it back. The pitch is the window's width over its slots, rounded down to whole tracks, two tracks
+on the north edge and three on the south edge.
 
 Power grid
 ----------
@@ -202,15 +257,19 @@ Floorplan check
   the gap to its neighbour, or a grid memory outside the middle band;
 - a row or a cell in a macro keep-out;
 - a capture register outside its region or farther than the region's depth from its macro's pin edge;
-- a port outside its window;
+- a pin outside its window, on another layer or out of the order of the pin order file, or a pin that the
+  file does not list;
+- a settings halo under the keep-out that NW.b1 needs, or a row, in either orientation, whose NWell comes
+  within 1.8 um of a macro's NWell;
 - signal or clock layers above Metal5 in the settings or in the wiring, or supply wiring on TopMetal2;
 - a chain that does not run from ``scan_in[k]`` to ``scan_out[k]``, mixes clock domains, splits a
   synchronizer, or leaves a scan flop out, and chains of one clock that differ by more than two flops;
 - synchronizer stages more than 40 um apart.
 
 ``make check-floorplan-bad`` writes a copy of the placed DEF with a south macro turned to R0, a plane
-output pin moved to the north edge and a capture flop placed under its macro, and passes only if the
-check fails on it.
+output pin moved to the north edge, a capture flop placed under its macro, two stream pins swapped, the
+ring clock pin moved to Metal2 and a row 2.18 um above the grid memory. It passes only if the check names
+each of these, and also fails the check on settings whose top and bottom halo is 2 um.
 
 Hand-off views
 --------------

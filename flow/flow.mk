@@ -21,7 +21,7 @@ FLOW_PREVIOUS_cts = place
 FLOW_PREVIOUS_route = cts
 FLOW_PREVIOUS_eco = route
 FLOW_PREVIOUS_final = eco
-FLOW_SCRIPTS_floorplan = flow/windward/floorplan.tcl flow/windward/pdn.tcl flow/windward/scan.tcl
+FLOW_SCRIPTS_floorplan = flow/windward/pin_order.txt flow/windward/floorplan.tcl flow/windward/pdn.tcl flow/windward/scan.tcl
 FLOW_SCRIPTS_place = flow/windward/place.tcl flow/windward/scan.tcl
 FLOW_SCRIPTS_cts = flow/windward/clock.tcl
 FLOW_SCRIPTS_route = flow/windward/route.tcl
@@ -144,9 +144,24 @@ FLOORPLAN_CHECK_DEF ?= $(FLOW_BUILD)/place/windward.def
 check-floorplan: $(FLOORPLAN_CHECK_DEF)
 	$(FLOW_PYTHON) scripts/check_floorplan.py --def $< --settings flow/windward/settings.tcl
 
-# The check must fail on a layout that breaks the floorplan: the bad case is generated from the placed DEF.
+# The check must fail on a layout that breaks the floorplan, generated from the placed DEF, and on settings whose
+# macro halo is under the well rule's keep-out. Each break must be named.
+FLOORPLAN_BAD = $(FLOW_BUILD)/floorplan_bad
+FLOORPLAN_BAD_MESSAGES = 'u_strip_mem2 in the south row is R0' 'plane_data\[0\] .* is not in the south window' \
+    'u_edge_mem0.read_data_q.* lies in the keep-out' 's_axis_tdata\[1\] is not east of' 'ring_clk is on Metal2' \
+    'leaves 1.7[0-9]* um of PWell to the NWell of u_grid_mem'
 check-floorplan-bad: $(FLOORPLAN_CHECK_DEF)
-	mkdir -p $(FLOW_BUILD)/floorplan_bad
-	$(FLOW_PYTHON) tests/cases/floorplan_bad/make_bad_def.py $< $(FLOW_BUILD)/floorplan_bad/windward.def
-	! $(FLOW_PYTHON) scripts/check_floorplan.py --def $(FLOW_BUILD)/floorplan_bad/windward.def \
-	    --settings flow/windward/settings.tcl
+	mkdir -p $(FLOORPLAN_BAD)
+	$(FLOW_PYTHON) tests/cases/floorplan_bad/make_bad_def.py $< $(FLOORPLAN_BAD)/windward.def
+	! $(FLOW_PYTHON) scripts/check_floorplan.py --def $(FLOORPLAN_BAD)/windward.def \
+	    --settings flow/windward/settings.tcl > $(FLOORPLAN_BAD)/layout.log 2>&1
+	tail -n 12 $(FLOORPLAN_BAD)/layout.log
+	for message in $(FLOORPLAN_BAD_MESSAGES); do grep -q -E "FAIL .*$$message" $(FLOORPLAN_BAD)/layout.log || \
+	    { echo "check-floorplan-bad: no failure matches '$$message'" >&2; exit 1; }; done
+	sed 's/^set macro_halo_y .*/set macro_halo_y 2.0/' flow/windward/settings.tcl > $(FLOORPLAN_BAD)/settings.tcl
+	! cmp -s flow/windward/settings.tcl $(FLOORPLAN_BAD)/settings.tcl
+	cp flow/windward/pin_order.txt $(FLOORPLAN_BAD)/pin_order.txt
+	! $(FLOW_PYTHON) scripts/check_floorplan.py --def $< --settings $(FLOORPLAN_BAD)/settings.tcl \
+	    > $(FLOORPLAN_BAD)/settings.log 2>&1
+	grep -E 'FAIL wells: macro_halo_y 2.0 um is under' $(FLOORPLAN_BAD)/settings.log
+	@echo "check-floorplan-bad: the check failed on each broken input, as it must"

@@ -292,11 +292,28 @@ def check_capture(check, layout, masters, settings, boxes):
     print(f"capture: {len(boxes)} regions")
 
 
+def read_pin_order(path):
+    order = defaultdict(list)
+    with open(path) as pin_file:
+        for line in pin_file:
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            if len(words) != 3:
+                raise ValueError(f"pin order: cannot read '{line.strip()}'")
+            side, layer, port = words
+            bus = re.fullmatch(r"(.*)\[(\d+):(\d+)\]", port)
+            if bus:
+                order[side].extend((layer, f"{bus.group(1)}[{bit}]")
+                                   for bit in range(int(bus.group(2)), int(bus.group(3)) + 1))
+            else:
+                order[side].append((layer, port))
+    return order
+
+
 def check_pins(check, layout, settings, boxes):
     dbu = layout["dbu"]
     die = layout["die"]
-    north_row = tcl_list(settings["north_row"])
-    south_row = tcl_list(settings["south_row"])
     core_left = round(float(settings["core_margin_x"]) * dbu)
     core_right = die[2] - core_left
 
@@ -306,26 +323,109 @@ def check_pins(check, layout, settings, boxes):
         east = boxes[row[index + 1]][0] if index + 1 < len(row) else core_right
         return west, east
 
-    sides = {"north": (tcl_list(settings["north_ports"]), die[3], window(north_row)),
-             "south": (tcl_list(settings["south_ports"]), die[1], window(south_row))}
-    count = 0
-    for name, pin in layout["pins"].items():
-        if name in ("VDD", "VSS"):
+    order = read_pin_order(settings["pin_order_file"])
+    edges = {"north": (die[3], window(tcl_list(settings["north_row"]))),
+             "south": (die[1], window(tcl_list(settings["south_row"])))}
+    listed = set()
+    for side, slots in order.items():
+        if not check.expect(side in edges, f"pins: the pin order file names a side {side}"):
             continue
-        side = next((side for side, (patterns, _, _) in sides.items()
-                     if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)), None)
-        if not check.expect(side is not None, f"pins: {name} belongs to no side"):
-            continue
-        _, edge_y, (west, east) = sides[side]
-        location = pin["location"]
-        if not check.expect(location is not None, f"pins: {name} is not placed"):
-            continue
-        on_edge = abs(location[1] - edge_y) <= dbu
-        in_window = west <= location[0] <= east
-        check.expect(on_edge and in_window,
-                     f"pins: {name} at ({location[0] / dbu:.2f}, {location[1] / dbu:.2f}) um is not in the {side} window")
-        count += 1
-    print(f"pins: {count} signal pins")
+        edge_y, (west, east) = edges[side]
+        previous = None
+        for layer, name in slots:
+            if name == "-":
+                continue
+            listed.add(name)
+            pin = layout["pins"].get(name)
+            if not check.expect(pin is not None and pin["location"] is not None, f"pins: {name} is not placed"):
+                continue
+            x, y = pin["location"]
+            check.expect(abs(y - edge_y) <= dbu and west <= x <= east,
+                         f"pins: {name} at ({x / dbu:.2f}, {y / dbu:.2f}) um is not in the {side} window")
+            check.expect(pin["layers"] == [layer], f"pins: {name} is on {' '.join(pin['layers'])}, not {layer}")
+            if previous is not None:
+                check.expect(x > previous[1], f"pins: {name} is not east of {previous[0]}")
+            previous = (name, x)
+    unlisted = [name for name in layout["pins"] if name not in ("VDD", "VSS") and name not in listed]
+    check.expect(not unlisted, f"pins: {len(unlisted)} pins are missing from the pin order file, such as {unlisted[:3]}")
+    print(f"pins: {len(listed)} signal pins in the order of {settings['pin_order_file']}")
+
+
+def well_extents(paths, names):
+    """NWell of each named cell against its boundary: how far it reaches past the west, south, east and north edges."""
+    import klayout.db as kdb
+
+    extents = {}
+    for path in paths:
+        library = kdb.Layout()
+        library.read(path)
+        nwell = library.layer(31, 0)
+        boundary = library.layer(189, 4)
+        for cell in library.each_cell():
+            if cell.name not in names:
+                continue
+            outline = kdb.Region(cell.begin_shapes_rec(boundary)).bbox()
+            region = kdb.Region(cell.begin_shapes_rec(nwell))
+            if region.is_empty() or outline.empty():
+                continue
+            well = region.bbox()
+            extents[cell.name] = tuple(value * library.dbu for value in
+                                       (outline.left - well.left, outline.bottom - well.bottom,
+                                        well.right - outline.right, well.top - outline.top))
+    return extents
+
+
+def check_wells(check, layout, masters, settings, boxes):
+    """Every row, in either orientation, keeps the NW.b1 PWell width to the NWell of every macro."""
+    dbu = layout["dbu"]
+    width = 1.8
+    kit = settings["kit_root"]
+    sram_masters = tcl_list(settings["sram_masters"])
+    used = {c["master"] for c in layout["components"].values()
+            if c["master"] in masters and masters[c["master"]]["class"] != "BLOCK"}
+    cells = well_extents([f"{kit}/sg13g2_stdcell/gds/sg13g2_stdcell.gds"], used)
+    macros = well_extents([f"{kit}/sg13g2_sram/gds/{name}.gds" for name in sram_masters], set(sram_masters))
+    if not check.expect(set(sram_masters) <= set(macros) and cells, "wells: no NWell found in the kit's layouts"):
+        return
+    side = max(max(e[0], e[2]) for e in cells.values())
+    outer = max(e[3] for e in cells.values())
+    inner = max(e[1] for e in cells.values())
+    height = float(settings["row_height"])
+    band_r0 = (-inner, height + outer)
+    band_mx = (-outer, height + inner)
+    needed_y = {name: width + outer + max(e[1], e[3]) for name, e in macros.items()}
+    needed_x = {name: width + side + max(e[0], e[2]) for name, e in macros.items()}
+    print(f"wells: cell NWell reaches {outer:.3f} um past the row edge and {side:.3f} um past its ends; "
+          f"keep-outs {max(needed_x.values()):.3f} um west and east, {max(needed_y.values()):.3f} um south and north")
+    check.expect(float(settings["macro_halo_y"]) >= max(needed_y.values()) - 1e-6,
+                 f"wells: macro_halo_y {settings['macro_halo_y']} um is under the {max(needed_y.values()):.3f} um "
+                 f"that NW.b1 needs")
+    check.expect(float(settings["macro_halo_x"]) >= max(needed_x.values()) - 1e-6,
+                 f"wells: macro_halo_x {settings['macro_halo_x']} um is under the {max(needed_x.values()):.3f} um "
+                 f"that NW.b1 needs")
+    near = 0
+    closest = None
+    for name, box in boxes.items():
+        component = layout["components"][find_macro(layout, sram_masters, name)[0]]
+        west, south, east, north = macros[component["master"]]
+        if component["orient"] == "FS":
+            south, north = north, south
+        well = (box[0] / dbu - west, box[1] / dbu - south, box[2] / dbu + east, box[3] / dbu + north)
+        for x0, y, x1 in layout["rows"]:
+            for low, high in (band_r0, band_mx):
+                row = (x0 / dbu - side, y / dbu + low, x1 / dbu + side, y / dbu + high)
+                dx = max(0.0, well[0] - row[2], row[0] - well[2])
+                dy = max(0.0, well[1] - row[3], row[1] - well[3])
+                gap = (dx * dx + dy * dy) ** 0.5
+                if gap < 4 * width and (closest is None or gap < closest[0]):
+                    closest = (gap, name, y / dbu)
+                if gap < width - 1e-6:
+                    near += 1
+                    check.expect(near > 5, f"wells: a row at y {y / dbu:.2f} um leaves {gap:.3f} um of PWell to "
+                                           f"the NWell of {name}, under the {width} um of NW.b1")
+    check.expect(near == 0, f"wells: {near} row orientations in all break NW.b1 at a macro")
+    if closest:
+        print(f"wells: closest row NWell {closest[0]:.3f} um from {closest[1]} (row at y {closest[2]:.2f} um)")
 
 
 def check_layers(check, layout, settings):
@@ -489,6 +589,7 @@ def main():
     boxes = check_macros(check, layout, masters, settings, core)
     check_keepouts(check, layout, masters, settings, boxes)
     check_capture(check, layout, masters, settings, boxes)
+    check_wells(check, layout, masters, settings, boxes)
     check_pins(check, layout, settings, boxes)
     check_layers(check, layout, settings)
     if not arguments.no_scan:

@@ -125,25 +125,57 @@ foreach wrapper [concat $north_row $south_row $band_macro] {
 }
 
 # PINS
-# Stream, ring and test ports use the north window and the loader, clock and reset ports the south window.
-proc ports_matching {patterns} {
-    set names {}
-    foreach bterm [[ord::get_db_block] getBTerms] {
-        foreach pattern $patterns {
-            if {[string match $pattern [$bterm getName]]} {
-                lappend names [$bterm getName]
-                break
+# Each window's slots come from the pin order file, spread evenly over the window on the track grid of their layer.
+proc read_pin_order {path} {
+    set order {}
+    set input [open $path r]
+    while {[gets $input line] >= 0} {
+        set line [string trim $line]
+        if {$line eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        lassign $line side layer port
+        if {[regexp {^(.*)\[(\d+):(\d+)\]$} $port -> bus low high]} {
+            for {set bit $low} {$bit <= $high} {incr bit} {
+                dict lappend order $side [list $layer "$bus\[$bit\]"]
             }
+        } else {
+            dict lappend order $side [list $layer $port]
         }
     }
-    return $names
+    close $input
+    return $order
 }
 
-lassign [dict get $windows north_window] west east
-set_io_pin_constraint -pin_names [ports_matching $north_ports] -region top:$west-$east
-lassign [dict get $windows south_window] west east
-set_io_pin_constraint -pin_names [ports_matching $south_ports] -region bottom:$west-$east
-place_pins -hor_layers Metal3 -ver_layers $pin_layers -min_distance 2 -min_distance_in_tracks
+set pin_order [read_pin_order $pin_order_file]
+set listed {}
+foreach side [dict keys $pin_order] {
+    lassign [dict get $windows ${side}_window] west east
+    set slots [dict get $pin_order $side]
+    set pitch [expr {floor(($east - $west) / [llength $slots] / $track_pitch_x) * $track_pitch_x}]
+    if {$pitch < $pin_min_pitch} {
+        error "the $side window holds [llength $slots] pin slots, closer than $pin_min_pitch um"
+    }
+    set first [expr {round(($west + $east - ([llength $slots] - 1) * $pitch) / 2.0 / $track_pitch_x) * $track_pitch_x}]
+    set y [expr {$side eq "north" ? $core_top + $core_margin_y : 0.0}]
+    foreach slot $slots {
+        lassign $slot layer port
+        if {$port ne "-"} {
+            if {[$block findBTerm $port] eq "NULL"} {
+                error "the pin order file names $port, which is no port of $design_name"
+            }
+            place_pin -pin_name $port -layer $layer -location [list $first $y] -pin_size $pin_size \
+                -force_to_die_boundary
+            lappend listed $port
+        }
+        set first [expr {$first + $pitch}]
+    }
+}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getName] ni $listed} {
+        error "port [$bterm getName] is missing from the pin order file"
+    }
+}
 
 # POWER GRID
 source $flow_root/windward/pdn.tcl

@@ -43,15 +43,28 @@ set pin_window_width 130.0
 set north_row {north_window u_edge_mem0 u_plane_mem0 u_strip_mem0 u_strip_mem1}
 set south_row {u_edge_mem1 u_plane_mem1 south_window u_strip_mem2 u_strip_mem3}
 set band_macro u_grid_mem
-set macro_halo_x 5.0
-set macro_halo_y 2.0
+# Keep-outs from the well rules. NW.b1 asks 1.8 um of PWell between NWells of different nets. A memory's NWell reaches
+# its west, east and north edges and stands 0.225 um past its south edge (R0); a cell's NWell stands 0.39 um past the
+# row edge on its VDD side and 0.30 um past its west and east edges. A row that turns its VDD side to a macro edge must
+# therefore stay 1.8 + 0.39 + 0.225 = 2.415 um from a south edge (a north edge when mirrored) and 2.19 um from the
+# other; rows end 1.8 + 0.30 = 2.1 um from a west or east edge. The row cutter takes one halo for all four edges, so it
+# gets the largest of each axis; the west and east halo keeps the 5 um that the layout had before this derivation,
+# more than the 2.1 um that the rule needs.
+set well_pwell_width 1.8
+set cell_nwell_overhang_x 0.30
+set cell_nwell_overhang_y 0.39
+set sram_nwell_overhang {north 0.0 south 0.225 west 0.0 east 0.0}
+set macro_keepout_x [expr {$well_pwell_width + $cell_nwell_overhang_x + max([dict get $sram_nwell_overhang west], [dict get $sram_nwell_overhang east])}]
+set macro_keepout_y [expr {$well_pwell_width + $cell_nwell_overhang_y + max([dict get $sram_nwell_overhang north], [dict get $sram_nwell_overhang south])}]
+set macro_halo_x [expr {max(5.0, $macro_keepout_x)}]
+set macro_halo_y $macro_keepout_y
 set capture_pattern {read_data_q*}
 set capture_rows 4
 
 # PINS
-set north_ports {s_axis_* ring_* scan_* test_mode}
-set south_ports {plane_* clk rst_n}
-set pin_layers {Metal2 Metal4}
+set pin_order_file [file join [file dirname [info script]] pin_order.txt]
+set pin_size {0.20 0.72}
+set pin_min_pitch 0.96
 
 # POWER GRID
 set rail_width 0.44
