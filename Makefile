@@ -25,7 +25,7 @@ CI_FLOW_TARGET ?= $(FLOW_FINAL_DEF)
 
 
 .PHONY: layout-picture
-.PHONY: all rtl-lint sim synth equiv views signoff ci ci-bench ci-flow ci-layout ci-early ci-checks ci-model model FORCE
+.PHONY: all rtl-lint sim synth equiv views signoff signoff-drc-extra ci ci-bench ci-flow ci-layout ci-early ci-checks ci-model model FORCE
 all: rtl-lint sim synth flow equiv views
 
 # CONTENT STAMPS
@@ -122,9 +122,20 @@ model:
 
 # SIGN-OFF
 # The whole sign-off on the final layout, then the project's own checks and the hand-off views.
+SIGNOFF_WHOLE_JOBS ?= 12
 signoff: synth flow
-	$(SIGNOFF) run $(CONFIG)
-	$(MAKE) checks equiv views
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_WHOLE_JOBS); status=$$?; \
+	    $(MAKE) checks check-floorplan equiv views && exit $$status
+
+# The kit's extra DRC rule sets, which the whole run leaves out, on the final layout in a run of their own. Each set
+# runs on one core for up to two hours, so the copy of the configuration raises the patience.
+DRC_EXTRA = build/signoff/drc_extra
+signoff-drc-extra: flow
+	mkdir -p build/drc_extra
+	sed -e 's/^extra_rules = false/extra_rules = true/' -e 's/^patience = .*/patience = 12/' $(CONFIG) | \
+	    sed '1i name = "windward"' > build/drc_extra/windward.toml
+	grep -q '^extra_rules = true' build/drc_extra/windward.toml
+	$(SIGNOFF) run build/drc_extra/windward.toml -j $(SIGNOFF_WHOLE_JOBS) --only drc --out $(DRC_EXTRA)
 
 # CONTINUOUS INTEGRATION
 # Run as make -k ci, so that the bench is judged even where the flow stops. The layout checks are the sign-off's own,

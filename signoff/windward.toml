@@ -1,6 +1,6 @@
 include = "signoff/windward.limits.toml"
 design = "design.json"
-patience = 3
+patience = 4
 
 [files]
 synth = "build/synth/windward.v"
@@ -74,3 +74,12 @@ reason = "each side's synchronized reset, which the other side takes through a t
 
 [power]
 workload = "test=workload"
+
+# DECKS
+# The kit's extra rule sets run on one core each, and two of them had not ended after 95 minutes on this die. A release
+# of a block over 10,000 cells leaves them out, so the whole run does too. They are run to the end, once, on the final
+# layout in a run of their own, with a copy of this file that turns them on.
+
+[decks]
+extra_rules = false
+
