@@ -1,12 +1,12 @@
 name,figure,value
 windward,bench_lanes,4
 windward,bench_line_cycles,520
-windward,cell_area_um2,1.68525e+06
+windward,cell_area_um2,1.69337e+06
 windward,core_area_um2,4.00359e+06
 windward,die_area_um2,4.10587e+06
-windward,hold_slack_ns,0.107415
+windward,hold_slack_ns,0.108019
 windward,line_time_ratio,0.970149
 windward,period_ns,6.45
-windward,power_mw,81.4103
-windward,setup_slack_ns,0.486752
-windward,wire_length_um,5.24298e+06
+windward,power_mw,81.0543
+windward,setup_slack_ns,0.197002
+windward,wire_length_um,5.30294e+06
