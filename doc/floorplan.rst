@@ -274,31 +274,13 @@ each of these, and also fails the check on settings whose top and bottom halo is
 Hand-off views
 --------------
 
-``make flow-views`` writes the views of the final database into ``build/views``. Each corner's timing
-model and SPEF come from a session with that corner alone, because with both loaded the model takes the
-slow corner's clock-to-output times at the fast corner too. The models are written from the functional
+``make views`` writes the views of the final database into ``build/views``, and ``make views-readback``
+reads each of them with another tool. Each of the four timing models (``func`` and ``shift`` at the slow
+and fast corners) comes from a session with one corner and one mode, because with several corners loaded
+the model takes the slow corner's clock-to-output times at every corner. The models are written from the
 constraints without their ``set_driving_cell`` lines, which the model would otherwise count into every
-arc. One extraction at nominal wire values gives both SPEF files, with the capacitance scaled by 1.12 at
-the slow corner and 0.88 at the fast corner. Each mode's constraints are written flat from a session that
-reads them after extraction, as sign-off does, and that session also times the mode at both corners.
-
-.. list-table::
-   :header-rows: 1
-
-   * - File
-     - Contents
-   * - ``windward.gds``
-     - the merged layout
-   * - ``windward.lef``
-     - abstract, with every used layer blocked over the die
-   * - ``windward.v``
-     - final netlist
-   * - ``windward_slow.lib``, ``windward_fast.lib``
-     - timing models, functional mode
-   * - ``windward_slow.spef``, ``windward_fast.spef``
-     - parasitics
-   * - ``windward_func.sdc``, ``windward_shift.sdc``
-     - constraints of each mode, with port delays tied to this layout's clock tree
-
-The timing models leave out exceptions given with ``-to``. In these constraints those are the bounds
-between ``clk`` and ``ring_clk``, which apply to paths inside the block.
+arc, and with the cell Liberty that sign-off reads. One extraction at nominal wire values gives both SPEF
+files, with the capacitance scaled by 1.12 at the slow corner and 0.88 at the fast corner. The views, the
+pin order file and the sign-off excerpt are listed in the integration notes, with the result of the
+read-back. The timing models leave out exceptions given with ``-through`` or ``-to``, which in these
+constraints are the bounds between ``clk`` and ``ring_clk`` inside the block.

@@ -7,48 +7,102 @@ fracturing DMA on its north edge and the mirror-array loader on its south edge, 
 ``ID`` register reports. The ports and registers are specified in :doc:`interface`, and the outline, pin
 windows and power grid are derived in :doc:`floorplan`.
 
+The die is 3481.44 x 1179.36 um. The block routes on Metal1 to Metal5 and carries its supply straps on
+TopMetal1, so the chip routes over it on TopMetal2 only.
+
 Views
 -----
 
-The views are built from a checkout into ``build/``, which is not part of the repository.
+``make views`` writes the views from the final database into ``build/views``, and ``make views-readback``
+reads each of them with a tool other than the one that wrote it. A view that cannot be written stops
+``make views`` with an error that names it, and so does a missing sign-off report. The figures below come
+from run R06, which read back the views of the final layout.
 
-===========================  ==============  =========================================================  ========
-View                         Target          File                                                       State
-===========================  ==============  =========================================================  ========
-GDS                          ``make flow``   ``build/flow/final/windward.gds``                          merged from the final DEF and the cells' and macros' GDS
-Netlist                      ``make flow``   ``build/flow/final/windward.v``                            written beside the final DEF
-DEF                          ``make flow``   ``build/flow/final/windward.def``                          final placed and routed layout
-SDC, ``func`` and ``shift``                  ``constraints/windward_func.sdc``, ``windward_shift.sdc``  both read ``windward_common.sdc`` beside them
-LEF                          ``make views``                                                             not written yet
-Liberty, slow and fast       ``make views``                                                             not written yet
-SPEF                         ``make views``                                                             not written yet
-===========================  ==============  =========================================================  ========
+.. list-table::
+   :header-rows: 1
 
-``make views`` stops with an error that names the missing views. The final stage extracts parasitics for its
-own timing report but does not write them out.
+   * - File
+     - Corner
+     - Mode
+     - State
+   * - ``windward.gds``
+     -
+     -
+     - merged layout, top cell ``windward``; its boundary and 192 pin labels match the LEF
+   * - ``windward.lef``
+     -
+     -
+     - abstract; size, pins and layers match the final DEF
+   * - ``windward.v``
+     -
+     -
+     - final netlist, every instance placed in the DEF with the same cell
+   * - ``windward_slow.spef``, ``windward_fast.spef``
+     - slow, fast
+     -
+     - a D_NET for every net with two or more pins, capacitance scaled by 1.12 and 0.88
+   * - ``windward_func_slow.lib``, ``windward_func_fast.lib``
+     - slow, fast
+     - ``func``
+     - black-box timing matches flat timing at every port within the derate, except the reset recovery
+       listed below
+   * - ``windward_shift_slow.lib``, ``windward_shift_fast.lib``
+     - slow, fast
+     - ``shift``
+     - as for ``func``
+   * - ``windward_func.sdc``, ``windward_shift.sdc``
+     - both
+     - one each
+     - stand-alone constraints, port delays tied to a named register of this layout; they time every port
+       within 2.2 ps of the source constraints
+   * - ``windward_pins.txt``
+     -
+     -
+     - pin order, side and layer of every signal pin
+   * - ``windward_signoff.txt``
+     -
+     -
+     - excerpt of the sign-off report of the delivered layout: verdict, checks and figures
 
-Pins and supplies
------------------
+The slow corner is 1.08 V and 125 C with the extraction's capacitance scaled by 1.12, and the fast corner
+is 1.32 V and -40 C (the SRAMs' fast view is at -55 C) with a scale of 0.88. Resistance is nominal in both
+SPEF files, as in sign-off.
 
-======================  ========
-Edge                    Ports
-======================  ========
-North, west end         ``s_axis_*``, ``ring_*``, ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
-South, near the centre  ``plane_*``, ``clk``, ``rst_n``
-======================  ========
+Pins
+----
 
-Pins lie on Metal2 and Metal4, at least two tracks apart. The floorplan script gives each edge a window and
-leaves the order inside it to the pin placer, so the order is taken from the delivered layout.
+Every signal pin is a 0.2 x 0.72 um shape on Metal4 at the die edge. The pin order file lists the pins
+west to east within each window. A free slot separates the interfaces.
 
-The supply pins are the TopMetal1 straps of ``VDD`` and ``VSS``, which run north to south over the whole die.
-The flow settings give them a width of 2.2 um and a pitch of 75.6 um from an offset of 13.6 um, with ``VDD``
-and ``VSS`` alternating. Below them the Metal1 rails join the straps through via stacks, and Metal5 straps
-join the SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins. The block's wiring uses Metal1 to Metal5 and
-TopMetal1, so the chip routes only on TopMetal2 over it and connects its grid to the TopMetal1 straps.
+.. list-table::
+   :header-rows: 1
 
-The specification's static IR drop limit for the block is 3 % on each rail. At chip level the drop in the
-chip's grid down to the block's TopMetal1 straps adds to the drop inside the block, so the chip's budget must
-give its top level a share that leaves the block its 3 %. No sign-off run has measured the block's drop yet.
+   * - Edge, window
+     - Layer
+     - West to east
+   * - North, x = 10.08 to 140.08 um
+     - Metal4
+     - ``test_mode``, ``scan_en``, ``scan_in[0:15]``, ``scan_out[0:15]``, free slot, ``ring_rst_n``,
+       ``ring_in_data[0:7]``, ``ring_in_valid``, ``ring_clk``, ``ring_out_valid``, ``ring_out_data[0:7]``,
+       free slot, ``s_axis_tdata[0:63]``, ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tready``
+   * - South, x = 1599.44 to 1729.44 um
+     - Metal4
+     - two free slots, ``plane_data[0:31]``, ``rst_n``, free slot, ``clk``, free slot,
+       ``plane_data[32:63]``, ``plane_valid``, ``plane_last``, ``plane_ready``
+
+Supplies and IR drop
+--------------------
+
+The supply pins are the TopMetal1 straps of ``VDD`` and ``VSS``, which run north to south over the whole
+die, 2.2 um wide, with one strap of each net every 75.6 um from an offset of 13.6 um. The LEF gives each
+rail 46 straps. Below them the Metal1 rails join the straps through via stacks, and Metal5 straps join the
+SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins. The chip joins the straps from TopMetal2 with vias only.
+
+The specification allows a static IR drop of 3% on each rail, and the drop in the chip's grid down to the
+block's pins adds to the drop inside the block. We keep 0.5% for the block and leave 2.5% (27 mV at
+1.08 V) to the chip grid, measured at the TopMetal1 pins. Run R04 measured 0.11% (1.28 mV) inside the
+block on the sustained workload at 155 MHz, fed at every TopMetal1 pin shape, so the block's share holds
+more than four times that current.
 
 Clocks and budgets
 ------------------
@@ -60,13 +114,12 @@ Clock         Port          ``func``                        ``shift``
 ``ring_clk``  north window  40 ns, asynchronous to ``clk``  40 ns
 ============  ============  ==============================  =========
 
-The constraints set a setup uncertainty of 0.19 ns, a hold uncertainty of 0.05 ns and a derate of 5 % on
-cell and wire delays. Paths between the clocks are bounded to one period of the faster clock, with no hold
-check, since each of them ends in a synchronizer or carries data held until a toggle has crossed.
+The constraints set a setup uncertainty of 0.19 ns, a hold uncertainty of 0.05 ns and a derate of 5% on
+cell and wire delays, early and late.
 
 Port budgets are the part of the period taken outside the block. They count from the mean clock arrival at
 the block's port registers, with an ``sg13g2_buf_4`` driver and a 20 fF load on each port, and the minimum
-delays are 0.
+delays are 0. The delivered SDC names one register whose clock arrival stands for that mean.
 
 =================================================================  ============  =========  ==========
 Ports                                                              Clock         Input, ns  Output, ns
@@ -80,10 +133,70 @@ Ports                                                              Clock        
 ``scan_in[15]``, ``scan_out[15]``                                  ``ring_clk``  16.0       16.0
 =================================================================  ============  =========  ==========
 
-The scan and test budgets are 40 % of the period. In ``shift`` each port has 40 % of 40 ns. ``rst_n`` and
-``ring_rst_n`` reach only the clear pins of their synchronizers in ``func``, within one ``clk`` period and with
-no hold check. The ready budget is the tightest input, because the loader decides late, and ``plane_ready``
-is registered at the south window for that reason.
+In ``shift`` every port has 40% of 40 ns, and the resets are timed as inputs on their own clocks. The
+ready budget is the tightest input, because the loader decides late, and ``plane_ready`` is registered at
+the south window for that reason.
+
+Timing exceptions
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Constraint
+     - Mode
+     - Reason
+   * - ``set_case_analysis 0`` on ``scan_en`` and ``test_mode``
+     - ``func``
+     - Scan shift and the reset bypass are off in functional operation.
+   * - ``set_case_analysis 1`` on ``scan_en`` and ``test_mode``
+     - ``shift``
+     - The chains shift, every clock gate is open, and the tester drives both resets past their
+       synchronizers.
+   * - ``set_max_delay`` of one period of the faster clock, ``-ignore_clock_latency``, from ``clk`` to
+       ``ring_clk`` and back
+     - both
+     - Every crossing ends in a two-stage synchronizer or carries address and data held stable until a
+       toggle has crossed, so one period bounds it.
+   * - ``set_false_path -hold`` from ``clk`` to ``ring_clk`` and back
+     - both
+     - The clocks are unrelated, and the synchronizers and the held data cover hold.
+   * - ``set_max_delay 6.45 -ignore_clock_latency`` from ``rst_n`` and ``ring_rst_n``
+     - ``func``
+     - Both resets reach only the clear pins of two-stage reset synchronizers, and one core period bounds
+       the spread of assertion over them.
+   * - ``set_false_path -hold`` from ``rst_n`` and ``ring_rst_n``
+     - ``func``
+     - Release is timed at the synchronizer outputs, so the raw resets have no hold relation to a clock.
+
+Loader port
+-----------
+
+The loader takes every word shown with ``plane_valid`` high. ``plane_ready`` has a ready latency of three
+cycles: a low ``plane_ready`` in cycle n gives ``plane_valid`` low in n+3, so the words shown in cycles n,
+n+1 and n+2 are transfers and the loader's skid must hold three words. Inside the block ``plane_ready`` is
+registered at the south window in n+1, the datapath's enables fall in n+2, and the output register drops
+``plane_valid`` in n+3. While the enable is low every word is held, none is lost and none is shown twice.
+``plane_last`` marks the 256th word of a line. After reset ``plane_valid`` stays low until the first line is
+complete. While ``plane_ready`` is low the whole datapath holds, and the edge setup goes on taking records
+until no edge bank is free for the next band.
+
+Stream port
+-----------
+
+A record is two beats. The DMA contract in :doc:`interface` has these rules:
+
+- Records of a panel arrive in non-decreasing order of ``y0``, and ``s_axis_tlast`` comes on the second beat of
+  a panel's last record.
+- Each record has ``y0 < y1``, ``xl0 <= xr0`` and ``xl1 <= xr1``, no edge flatter than 64 pixels a line, and
+  ``y0`` inside the panel.
+- A band holds at most 85 records, copies of taller records from the band above included, and the coverage's
+  limits on live records, slices per group and carried slices hold.
+
+A record that breaks a rule is discarded or rendered by a defined rule and sets a sticky flag in ``STATUS``,
+and the stream is not stopped for it. The edge setup takes a record every ten cycles at most, and
+``s_axis_tready`` is low while a complete record waits to be taken. Bits 63 to 60 of both beats are not
+read.
 
 Resets
 ------
@@ -106,31 +219,6 @@ order:
 The grid memory is cleared by neither reset, so software loads the rows that a panel uses before its first
 line.
 
-Loader port
------------
-
-The loader takes every word shown with ``plane_valid`` high, and ``plane_ready`` has a ready latency of three
-cycles. A low ``plane_ready`` in cycle n gives ``plane_valid`` low in n+3, so the words shown in cycles n, n+1
-and n+2 are transfers and the loader's skid must hold three words. ``plane_last`` marks the 256th word of a
-line. After reset ``plane_valid`` stays low until the first line is complete. While ``plane_ready`` is low the
-whole datapath holds, and the edge setup goes on taking records until no edge bank is free for the next band.
-
-Stream port
------------
-
-A record is two beats. The DMA contract in :doc:`interface` has these rules:
-
-- Records of a panel arrive in non-decreasing order of ``y0``, and ``s_axis_tlast`` comes on the second beat of
-  a panel's last record.
-- Each record has ``y0 < y1``, ``xl0 <= xr0`` and ``xl1 <= xr1``, no edge flatter than 64 pixels a line, and
-  ``y0`` inside the panel.
-- A band holds at most 85 records, copies of taller records from the band above included, and the coverage's
-  limits on live records, slices per group and carried slices hold.
-
-A record that breaks a rule is discarded or rendered by a defined rule and sets a sticky flag in ``STATUS``,
-and the stream is not stopped for it. The edge setup takes a record every ten cycles at most, and
-``s_axis_tready`` is low while a complete record waits to be taken.
-
 Configuration ring
 ------------------
 
@@ -144,23 +232,62 @@ starts within 24 ``ring_clk`` cycles of the request's last byte.
 Scan
 ----
 
-The block has 16 scan chains, from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 14 are clocked by ``clk`` and
-chain 15 by ``ring_clk``. ``scan_en`` shifts the chains and enables every clock gate, and ``test_mode`` bypasses
-the reset synchronizers. Both are held at 0 in ``func``. In ``shift`` both are 1 and both clocks run at
-25 MHz.
+The block has 16 scan chains, from ``scan_in[k]`` to ``scan_out[k]``, each in one clock domain, so no chain
+needs a lockup latch. The chains exist only in the layout netlist, since the RTL ties ``scan_out`` to 0.
 
-The layout flow swaps the flops for scan flops after the floorplan and stitches the chains by location after
-the first global placement, in nearly equal lengths for each clock. The placement stage reports each chain's
-length and its first and last flop. The RTL ties ``scan_out`` to 0, so the chains exist only in the layout
-netlist.
+.. list-table::
+   :header-rows: 1
 
-Not yet delivered
------------------
+   * - Chains
+     - Clock
+     - Flops each
+   * - 0 to 14
+     - ``clk``
+     - 889 (chains 0, 2, 4, 6, 8, 10, 12, 14) or 888 (the others)
+   * - 15
+     - ``ring_clk``
+     - 70
 
-- The LEF, the Liberty views at the slow and fast corners and the SPEF, which no step writes yet.
-- Constraints that stand alone. The mode files take the mean clock arrival at the port registers from a Tcl
-  procedure that the sign-off installation provides.
-- A frozen outline. Until RTL freeze the core is sized from the estimated cell area, so the die size and the
-  number of straps can still change. The pin windows' positions follow from the macro widths and the gaps.
-- The pin order inside each window, which comes from the pin placer.
-- Sign-off results, the measured IR drop among them.
+The lengths are those of the layout that R06 read back, 13,398 flops in all. In ``shift`` both clocks run at
+25 MHz with ``scan_en`` and ``test_mode`` held at 1, so a full load of the longest chain takes 889 cycles
+(35.6 us). ``scan_en`` shifts the chains and opens every clock gate, and ``test_mode`` bypasses the reset
+synchronizers. Both are held at 0 in ``func``, where a value on ``scan_out`` is not defined.
+
+Timing models
+-------------
+
+Each model is one Liberty cell, ``windward``, written from the final layout with one corner and one mode
+loaded. The input checks are tables against the clock's and the data's transition, and the clock-to-output
+arcs are tables against the clock's transition and the output load, with early and late values. R06 timed
+the block as a black box with each model under its mode's constraints and compared every port with flat
+timing of the final netlist and SPEF in the same constraints. Outside the resets, no port showed more slack
+in the model than in flat timing (by more than 1.5 ps), and none showed more than 33 ps less (the hold of
+``s_axis_tvalid``), against derate shares of 30 to 291 ps.
+
+What the models leave out or estimate:
+
+- Paths inside the block. The flat figures of the sign-off stand for them.
+- The block's own port budgets. The model's arcs count from the ``clk`` and ``ring_clk`` pins, and the
+  block's clock insertion delay is part of them, while the block's constraints count port delays from the
+  mean arrival at its registers.
+- The reset bounds. Flat timing bounds ``rst_n`` and ``ring_rst_n`` without clock latency, and the model
+  turns that into a recovery time against the clock pin, which credits the synchronizer clock's insertion
+  delay: up to 1.03 ns at slow and 0.48 ns at fast in ``func``, and 0.68 ns and 0.23 ns on ``ring_rst_n``
+  in ``shift``, where the bound between the clocks does the same.
+- The derate. The input checks carry the block's 5% derate already, and the clock-to-output arcs take the
+  chip's cell derate, so the chip must set the same 5%.
+- Exceptions given with ``-through`` or ``-to``. The writer drops them, and in these constraints they bound
+  only paths between the clocks inside the block.
+- Power and noise. The models carry timing, pin capacitance and the transition and capacitance limits only.
+- The cells' and SRAMs' timing, which comes from the kit's Liberty (cells at revision 0.1.4). Sign-off
+  times the cells with the platform's copy (revision 0.1.3) and on its own extraction, and on the worst
+  internal path it reads 0.32 ns more setup slack than these views (R06), so the models are pessimistic
+  against it.
+- The parasitics, which are one extraction at nominal wire values with the capacitance scaled to the corner.
+
+Open items
+----------
+
+- The whole sign-off of the delivered layout, which the excerpt reports once it has run.
+- The flow and the views time the cells with the kit's Liberty and sign-off with the platform's copy. Until
+  they agree, the models stay pessimistic against sign-off by the amount given above.

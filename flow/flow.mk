@@ -82,56 +82,107 @@ final: $(FLOW_BUILD)/final/windward.gds $(FLOW_BUILD)/final/windward.png
 flow: final
 
 # HAND-OFF VIEWS
-# Each corner's timing model and parasitics come from a session with that corner alone, and the models from
-# constraints without the driving cells, which the model would otherwise count into every arc. Each mode's
-# constraints are written from a session of their own.
+# The views are written from one final database: FLOW_VIEW_FINAL may name a copy of the final stage's folder, and
+# FLOW_VIEW_DIR then a work folder beside it. Each timing model comes from a session with one corner and one mode,
+# under constraints without driving cells, which the model would otherwise count into every arc. Parasitics and the
+# abstract share one session, and each mode's constraints are written from a session of their own.
 FLOW_VIEWS ?= build/views
+FLOW_VIEW_FINAL ?= $(FLOW_BUILD)/final
+FLOW_VIEW_DIR ?= $(FLOW_BUILD)/views
 FLOW_VIEW_CORNERS = slow fast
 FLOW_VIEW_MODES = func shift
-FLOW_VIEW_DIR = $(FLOW_BUILD)/views
 FLOW_VIEW_SDC = $(FLOW_VIEW_DIR)/model_sdc
 FLOW_VIEW_SCRIPTS = flow/lib/stage.tcl flow/windward/settings.tcl flow/windward/setup.tcl flow/windward/views.tcl
-FLOW_VIEW_FILES = $(FLOW_VIEWS)/windward.gds $(FLOW_VIEWS)/windward.v $(FLOW_VIEWS)/windward.lef \
-    $(foreach corner,$(FLOW_VIEW_CORNERS),$(FLOW_VIEWS)/windward_$(corner).lib $(FLOW_VIEWS)/windward_$(corner).spef) \
-    $(foreach mode,$(FLOW_VIEW_MODES),$(FLOW_VIEWS)/windward_$(mode).sdc)
+FLOW_PIN_ORDER = flow/windward/pin_order.txt
+FLOW_SIGNOFF_REPORT ?= build/signoff/windward/report.json
+FLOW_VIEW_SPEF = $(foreach corner,$(FLOW_VIEW_CORNERS),$(FLOW_VIEWS)/windward_$(corner).spef)
+FLOW_VIEW_LIB = $(foreach mode,$(FLOW_VIEW_MODES),$(foreach corner,$(FLOW_VIEW_CORNERS),\
+    $(FLOW_VIEWS)/windward_$(mode)_$(corner).lib))
+FLOW_VIEW_SDC_FILES = $(foreach mode,$(FLOW_VIEW_MODES),$(FLOW_VIEWS)/windward_$(mode).sdc)
+FLOW_VIEW_FILES = $(FLOW_VIEWS)/windward.gds $(FLOW_VIEWS)/windward.v $(FLOW_VIEWS)/windward.lef $(FLOW_VIEW_SPEF) \
+    $(FLOW_VIEW_LIB) $(FLOW_VIEW_SDC_FILES) $(FLOW_VIEWS)/windward_pins.txt
 flow_view_environment = FLOW_STAGE_DIR=$(FLOW_VIEW_DIR) FLOW_VIEWS=$(FLOW_VIEWS) FLOW_THREADS=$(FLOW_THREADS) \
-    FLOW_INPUT_DB=$(call flow_database,final) FLOW_CLOCK_TREE_BUILT=1
+    FLOW_INPUT_DB=$(FLOW_VIEW_FINAL)/windward.odb FLOW_CLOCK_TREE_BUILT=1
 
-$(FLOW_VIEW_DIR)/inputs.sum: $(call flow_database,final) FORCE
-	$(call flow_stamp,$(PNR) $(PNR_VERSION) views,$(call flow_database,final) $(FLOW_VIEW_SCRIPTS) $(SDC_FILES))
+$(FLOW_VIEW_DIR)/inputs.sum: $(FLOW_VIEW_FINAL)/windward.odb FORCE
+	$(call flow_stamp,$(PNR) $(PNR_VERSION) views,$(FLOW_VIEW_FINAL)/windward.odb $(FLOW_VIEW_SCRIPTS) $(SDC_FILES))
 
 $(FLOW_VIEW_SDC)/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	sed '/^ *set_driving_cell /d' $< > $@
 
-define flow_view_corner
-$(FLOW_VIEWS)/windward_$(1).lib $(FLOW_VIEWS)/windward_$(1).spef $(if $(filter slow,$(1)),$(FLOW_VIEWS)/windward.lef) &: \
-    $(FLOW_VIEW_DIR)/inputs.sum $(FLOW_VIEW_SDC)/windward_func.sdc $(FLOW_VIEW_SDC)/windward_common.sdc
-	$(flow_view_environment) FLOW_CORNER=$(1) FLOW_SDC=$(FLOW_VIEW_SDC)/windward_func.sdc \
-	    $(PNR) flow/windward/views.tcl 2>&1 | tee $(FLOW_VIEW_DIR)/views_$(1).log
-	test -s $(FLOW_VIEWS)/windward_$(1).lib -a -s $(FLOW_VIEWS)/windward_$(1).spef
+$(FLOW_VIEWS)/windward.lef $(FLOW_VIEW_SPEF) &: $(FLOW_VIEW_DIR)/inputs.sum
+	@mkdir -p $(FLOW_VIEWS)
+	$(flow_view_environment) FLOW_VIEW_STEP=layout $(PNR) flow/windward/views.tcl 2>&1 | tee $(FLOW_VIEW_DIR)/layout.log
+	@for view in $(FLOW_VIEWS)/windward.lef $(FLOW_VIEW_SPEF); do \
+	    test -s $$view || { echo "views: $$view was not written" >&2; exit 1; }; done
+
+define flow_view_model
+$(FLOW_VIEWS)/windward_$(1)_$(2).lib: $(FLOW_VIEWS)/windward_$(2).spef $(FLOW_VIEW_SDC)/windward_$(1).sdc \
+    $(FLOW_VIEW_SDC)/windward_common.sdc
+	$(flow_view_environment) FLOW_VIEW_STEP=model FLOW_VIEW_MODE=$(1) FLOW_CORNER=$(2) \
+	    FLOW_SDC=$(FLOW_VIEW_SDC)/windward_$(1).sdc $(PNR) flow/windward/views.tcl 2>&1 \
+	    | tee $(FLOW_VIEW_DIR)/model_$(1)_$(2).log
+	@test -s $$@ || { echo "views: $$@ was not written" >&2; exit 1; }
 endef
 
-define flow_view_mode
-$(FLOW_VIEWS)/windward_$(1).sdc: $(FLOW_VIEW_DIR)/inputs.sum
-	$(flow_view_environment) FLOW_VIEW_MODE=$(1) FLOW_SDC=constraints/windward_$(1).sdc \
-	    $(PNR) flow/windward/views.tcl 2>&1 | tee $(FLOW_VIEW_DIR)/views_$(1).log
-	test -s $$@
+define flow_view_constraints
+$(FLOW_VIEWS)/windward_$(1).sdc: $(FLOW_VIEW_SPEF) constraints/windward_$(1).sdc constraints/windward_common.sdc
+	$(flow_view_environment) FLOW_VIEW_STEP=constraints FLOW_VIEW_MODE=$(1) FLOW_SDC=constraints/windward_$(1).sdc \
+	    $(PNR) flow/windward/views.tcl 2>&1 | tee $(FLOW_VIEW_DIR)/constraints_$(1).log
+	@test -s $$@ || { echo "views: $$@ was not written" >&2; exit 1; }
 endef
 
-$(foreach corner,$(FLOW_VIEW_CORNERS),$(eval $(call flow_view_corner,$(corner))))
-$(foreach mode,$(FLOW_VIEW_MODES),$(eval $(call flow_view_mode,$(mode))))
+$(foreach mode,$(FLOW_VIEW_MODES),$(foreach corner,$(FLOW_VIEW_CORNERS),\
+    $(eval $(call flow_view_model,$(mode),$(corner)))))
+$(foreach mode,$(FLOW_VIEW_MODES),$(eval $(call flow_view_constraints,$(mode))))
 
-$(FLOW_VIEWS)/windward.gds: $(FLOW_BUILD)/final/windward.gds
+$(FLOW_VIEWS)/windward.gds: $(FLOW_VIEW_FINAL)/windward.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(FLOW_VIEWS)/windward.v: $(FLOW_BUILD)/final/windward.v
+$(FLOW_VIEWS)/windward.v: $(FLOW_VIEW_FINAL)/windward.v
 	@mkdir -p $(@D)
 	cp $< $@
+
+$(FLOW_VIEWS)/windward_pins.txt: $(FLOW_PIN_ORDER)
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The excerpt is written on every call, so a report that has gone stops the views. It names the layout that the
+# report judged, and a report of another layout stops it too.
+.PHONY: views-report
+views-report: $(FLOW_VIEWS)/windward_signoff.txt
+
+$(FLOW_VIEWS)/windward_signoff.txt: $(FLOW_VIEWS)/windward.gds $(FLOW_VIEW_FINAL)/windward.def FORCE
+	@rm -f $@
+	@test -f $(FLOW_SIGNOFF_REPORT) || { echo "views: the sign-off report $(FLOW_SIGNOFF_REPORT) is missing" >&2; exit 1; }
+	$(FLOW_PYTHON) scripts/signoff_excerpt.py --report $(FLOW_SIGNOFF_REPORT) --gds $(FLOW_VIEWS)/windward.gds \
+	    --def $(FLOW_VIEW_FINAL)/windward.def --out $@
 
 .PHONY: flow-views
-flow-views: $(FLOW_VIEW_FILES)
+flow-views: $(FLOW_VIEW_FILES) views-report
+
+# READ-BACK
+# Every view is read by another tool than the one that wrote it. The bad case drops one pin from a copy of the LEF,
+# which the read-back must refuse.
+FLOW_READBACK_DIR ?= $(FLOW_VIEW_DIR)/readback
+FLOW_READBACK_JOBS ?= 4
+FLOW_READBACK = $(FLOW_PYTHON) scripts/readback_views.py --def $(FLOW_VIEW_FINAL)/windward.def \
+    --constraints constraints --jobs $(FLOW_READBACK_JOBS)
+
+.PHONY: views-readback views-readback-bad
+views-readback: $(FLOW_VIEW_FILES)
+	$(FLOW_READBACK) --views $(FLOW_VIEWS) --work $(FLOW_READBACK_DIR)
+
+views-readback-bad: $(FLOW_VIEW_FILES)
+	rm -rf $(FLOW_READBACK_DIR)_bad
+	mkdir -p $(FLOW_READBACK_DIR)_bad/views
+	ln -s $(abspath $(FLOW_VIEW_FILES)) $(FLOW_READBACK_DIR)_bad/views/
+	rm $(FLOW_READBACK_DIR)_bad/views/windward.lef
+	awk '/^  PIN s_axis_tvalid$$/ { skip = 1 } !skip { print } /^  END s_axis_tvalid$$/ { skip = 0 }' \
+	    $(FLOW_VIEWS)/windward.lef > $(FLOW_READBACK_DIR)_bad/views/windward.lef
+	! $(FLOW_READBACK) --views $(FLOW_READBACK_DIR)_bad/views --work $(FLOW_READBACK_DIR)_bad --only lef,gds
 
 # Picture of any stage, for example make flow-picture FLOW_PICTURE_STAGE=floorplan
 FLOW_PICTURE_STAGE ?= place

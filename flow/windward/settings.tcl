@@ -19,6 +19,13 @@ foreach master $sram_masters {
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1
     sg13g2_dllr_1 sg13g2_dllrq_1 sg13g2_ebufn_* sg13g2_einvn_*}
 
+# LIBERTY
+# The layout is timed with the kit's cell Liberty (revision 0.1.4) and the hand-off views with the platform's
+# (revision 0.1.3), which sign-off reads. The kit's revision reads about 0.25 ns slower at the slow corner, so the
+# flow closes with that much in hand, and the views' timing models agree with the signed-off timing.
+set flow_liberty_dirs [list $kit_root/sg13g2_stdcell/lib $kit_root/sg13g2_sram/lib]
+set view_liberty_dirs [list $platform_root/lib $kit_root/sg13g2_stdcell/lib $kit_root/sg13g2_sram/lib]
+
 # CORNERS
 # Wire values scale the kit's per-layer figures to the extraction corners, whose capacitance lies 12% either side of
 # nominal. The hand-off SPEF files are scaled by the same factors.

@@ -13,11 +13,21 @@ if {[info exists ::env(FLOW_THREADS)]} {
 if {[info exists ::env(FLOW_CORNER)]} {
     set corners [dict create $::env(FLOW_CORNER) [dict get $corners $::env(FLOW_CORNER)]]
 }
+proc find_liberty {name} {
+    set folders [expr {[info exists ::env(FLOW_VIEWS)] ? $::view_liberty_dirs : $::flow_liberty_dirs}]
+    foreach folder $folders {
+        if {[file exists $folder/$name]} {
+            return $folder/$name
+        }
+    }
+    error "no Liberty file $name in $folders"
+}
+
 define_corners {*}[dict keys $corners]
 dict for {corner values} $corners {
-    read_liberty -corner $corner $kit_root/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $values lib].lib
+    read_liberty -corner $corner [find_liberty sg13g2_stdcell_[dict get $values lib].lib]
     foreach master $sram_masters {
-        read_liberty -corner $corner $kit_root/sg13g2_sram/lib/${master}_[dict get $values sram_lib].lib
+        read_liberty -corner $corner [find_liberty ${master}_[dict get $values sram_lib].lib]
     }
 }
 

@@ -2,14 +2,54 @@ source [file join [file dirname [info script]] setup.tcl]
 
 set views $::env(FLOW_VIEWS)
 file mkdir $views
+set step $::env(FLOW_VIEW_STEP)
+
+# ABSTRACT AND PARASITICS
+# One extraction at nominal wire values is written twice, with its capacitance unit scaled to each corner, as sign-off
+# scales its own. Every layer that carries metal is blocked over the whole die, and the chip reaches the block at
+# its pins only.
+if {$step eq "layout"} {
+    write_abstract_lef -bloat_occupied_layers $views/$design_name.lef
+
+    extract_parasitics -ext_model_file $extraction_rules
+    write_spef [stage_dir]/nominal.spef
+    dict for {corner values} $corners {
+        write_corner_spef [stage_dir]/nominal.spef $views/${design_name}_$corner.spef [dict get $values rc_scale]
+    }
+    file delete [stage_dir]/nominal.spef
+    exit
+}
+
+# TIMING MODEL
+# One corner and one mode a session, because with several corners loaded every model takes the slow clock-to-output.
+# The constraints come without driving cells, which the model would otherwise count into every arc.
+if {$step eq "model"} {
+    set corner [lindex [dict keys $corners] 0]
+    set mode $::env(FLOW_VIEW_MODE)
+    read_spef -corner $corner $views/${design_name}_$corner.spef
+    read_sdc $::env(FLOW_SDC)
+
+    set line [format "model %s %s wns %.3f tns %.3f hold %.3f" $mode $corner [worst_slack -max] \
+        [total_negative_slack -max] [worst_slack -min]]
+    puts $line
+    set report [open [stage_dir]/model_${mode}_$corner.rpt w]
+    puts $report $line
+    close $report
+
+    write_timing_model -corner $corner -library_name ${design_name}_${mode}_$corner \
+        $views/${design_name}_${mode}_$corner.lib
+    exit
+}
 
 # CONSTRAINTS OF A MODE
-# The constraints are read after extraction, because their port delays count from this layout's mean clock arrival.
-# The mode is timed at both corners as sign-off reads it, and its constraints are written flat. The driving cells lose
-# the library that the writer names, so that the file serves both corners.
-if {[info exists ::env(FLOW_VIEW_MODE)]} {
+# The constraints are read once the parasitics are known, because their port delays count from this layout's mean
+# clock arrival, and are written flat with that arrival resolved. The driving cells lose the library that the writer
+# names, so that the file serves both corners.
+if {$step eq "constraints"} {
     set mode $::env(FLOW_VIEW_MODE)
-    extract_parasitics -ext_model_file $extraction_rules -for_timing
+    foreach corner [dict keys $corners] {
+        read_spef -corner $corner $views/${design_name}_$corner.spef
+    }
     read_sdc $::env(FLOW_SDC)
 
     set report [open [stage_dir]/$mode.rpt w]
@@ -20,7 +60,6 @@ if {[info exists ::env(FLOW_VIEW_MODE)]} {
         puts $report $line
     }
     close $report
-    report_checks -path_delay min -group_path_count 5 -digits 3 > [stage_dir]/$mode.hold.rpt
 
     set written [stage_dir]/$mode.sdc
     write_sdc -digits 4 $written
@@ -33,21 +72,4 @@ if {[info exists ::env(FLOW_VIEW_MODE)]} {
     exit
 }
 
-# PARASITICS OF THE CORNER
-# One extraction at nominal wire values is written with its capacitance unit scaled to the corner, and read back so
-# that the timing model uses the same values.
-set corner [lindex [dict keys $corners] 0]
-extract_parasitics -ext_model_file $extraction_rules
-write_spef [stage_dir]/nominal.spef
-write_corner_spef [stage_dir]/nominal.spef $views/${design_name}_$corner.spef [dict get $corners $corner rc_scale]
-file delete [stage_dir]/nominal.spef
-read_spef -corner $corner $views/${design_name}_$corner.spef
-
-# TIMING MODEL
-read_sdc $::env(FLOW_SDC)
-write_timing_model -corner $corner -library_name ${design_name}_$corner $views/${design_name}_$corner.lib
-
-# ABSTRACT
-if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $views/$design_name.lef
-}
+error "views: unknown step $step"
