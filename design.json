@@ -79,7 +79,8 @@
       "+test=ring",
       "+test=miss",
       "+test=copies",
-      "+test=limits"
+      "+test=limits",
+      "+test=line_budget"
     ]
   },
   "spec": "doc/plan.rst",

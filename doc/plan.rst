@@ -401,3 +401,113 @@ of run R03 and the 794,933 um2 of the nine macros at 62% utilization and 3:1:
 
 A macro row needs 3307.92 um, so the rows fit with about 150 um to spare, and the floorplan of the plan
 stands without change.
+
+Verification
+------------
+
+The testbench is self-checking. Each run drives one case that the model generated (the cases are described
+in the note "Testbench vectors" beside them), compares every plane word and ``plane_last`` with the model,
+and reads ``STATUS``, ``LINE``, ``ARM`` and the registers in use at the end. The loader fails a word shown
+three cycles after ``plane_ready`` was low, and a watchdog fails a run in which neither a word nor a beat
+moves for 30,000 cycles. The sign-off runs every entry below in Verilator and also counts coverage and
+mutants over them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Case
+     - Checks beyond the word comparison
+   * - ``workload``
+     - ``workload``
+     - Loader always ready. Prints ``FIGURE line_cycles``, the mean over lines 5 to 69.
+   * - ``backpressure``, seeds 1 and 2
+     - ``backpressure``, sent until 48 lines
+     - Random ``plane_ready``. Every stall length from 1 to 20 must start at every word phase modulo 8.
+   * - ``param_switch``
+     - ``param_switch``
+     - The set for line 2 is held in flight by a stall of 1,000 cycles, while shadow and ``ARM`` writes are
+       refused and ``GAIN`` keeps the old value. A late arm is refused and the arm window is probed.
+   * - ``reset_core``
+     - ``reset``
+     - Core reset in mid-traffic with a ring write in flight, accesses during the reset, a ring request and a
+       beat in the first cycle after it, reset values, and a second reset before a fresh panel.
+   * - ``reset_ring``
+     - ``reset``
+     - Ring resets in a write and in a read and just after the last byte of each, with no access replayed,
+       while planes keep flowing.
+   * - ``ring``
+     - ``ring``
+     - Register bits, read-only and unmapped addresses, forwarding, grid address wrap, the arm window, and
+       ``STATUS`` cleared one flag at a time.
+   * - ``miss``
+     - ``miss``
+     - ``plane_ready`` toggling every 1 to 3 cycles over back-to-back window misses and clamps.
+   * - ``copies``
+     - ``copies``
+     - Stream gaps of up to 20 cycles while copies are written.
+   * - ``limits``
+     - ``limits``
+     - Every input limit and every record flag.
+   * - ``line_budget``
+     - ``line_budget``
+     - Loader always ready. The line budget below.
+
+Line budget check
+~~~~~~~~~~~~~~~~~
+
+The sign-off holds the mean line time of the sustained workload to ``2048/LANES + 24`` cycles. That total
+leaves room for the crossing and miss items of the budget in "Line time", so an extra cost elsewhere can
+hide in it. The ``line_budget`` case makes those two items zero by construction. Every record side lies on
+a pixel boundary, so no pixel is crossed, and the grid is zero, so no source leaves its window. The case is
+one band, so the copy pass of a band's first line falls in the pipeline fill. Every line from line 5 to
+the third last must then end within ``2048/LANES + 4 + 8`` cycles of the line before, which is 524 cycles
+with 4 lanes.
+
+The budget has no item for a parameter apply, which restarts the warp's interpolator (it reads the grid up
+to six times back to back). The line at which the case's switch applies (line 20) is therefore left out of
+the check. The other 34 lines took at most 520 cycles.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+The sign-off's fixed draw of 30 mutants over all modules and 20 in control logic left three survivors
+before the ``line_budget`` run was added. One is now caught. The other two change no output under any
+input, for the reasons below, and stay listed as survivors because the sign-off's own proof does not
+finish on them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Result
+   * - 6
+     - ``sequencer``: ``warp_start_apply_q`` stuck at 1
+     - Caught by ``line_budget`` (line 5 took 528 cycles)
+   * - 11
+     - ``coverage_walk``: ``stop_found_q`` cleared in state ``LOOK`` where the bucket start is empty
+     - Equivalent
+   * - 30
+     - ``coverage_slot`` of slot 1: bit 1 of the right edge's ``high_lane`` stuck at 1 in the lane 0
+       compare
+     - Equivalent
+
+Mutant 6 applies the pending set at every warp line start. The pending set changes only on an armed apply,
+so every extra apply loads the values already in use and no pixel changes. Each start does restart the
+interpolator, which costs 8 cycles a line (528 instead of 520). The workload stays within its 536, so only
+the line budget check sees it.
+
+Mutant 11 clears ``stop_found_q`` in state ``LOOK`` when the bucket start is empty, where the RTL holds it.
+The register is read only in state ``READ2``, for the stop entry of the skip cache. An empty start leads
+only to ``LOOK`` of the next bucket or line, or to ``FINISH``, and every way into ``READ2`` passes
+through ``LOOK`` with a non-empty start and a free list, which clears ``stop_found_q`` in both versions.
+The cleared value is therefore overwritten before it is read.
+
+Mutant 30 changes the compare ``0 >= high_lane`` of lane 0 for the right edge of slot 1, which decides
+only when ``high_step`` is 0. Setting bit 1 maps ``high_lane`` values 0 to 4 onto 2, 3, 2, 3 and 6, so
+the compare changes only where ``high_lane`` is 0. Both conditions together mean that the right edge's high
+end lies exactly on the left boundary of group ``g`` (``hi_r = 256g`` with 4 lanes).
+The slice's last group is then ``floor((hi_r - 1)/256) = g - 1``, so the slice is never in a slot for group
+``g``. A high end of 0 cannot occur because such a slice is dropped, and an edge clamped to the line end
+gives ``high_step`` 1 or more.

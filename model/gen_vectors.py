@@ -390,6 +390,27 @@ def limits_case():
     return Case("limits", panel_lines, beats, smooth_grid(range(2), 0.5, 0.1), status=status)
 
 
+def line_budget_case():
+    """Rectangles with their sides on pixel boundaries over a zero grid, in one band, with a gain switch in the
+    middle of the panel."""
+    rng = random.Random(1009)
+    panel_lines = 42
+    records = []
+    y = rng.randrange(SUBPIXELS)
+    while y < pixels(panel_lines):
+        height = rng.randint(40, pixels(8))
+        x = rng.randint(0, 30)
+        while True:
+            width = rng.randint(30, 360)
+            if x + width > model.LINE_PIXELS:
+                break
+            records.append(Record(y, y + height, pixels(x), pixels(x + width), pixels(x), pixels(x + width)))
+            x += width + rng.randint(3, 70)
+        y += height + rng.randint(20, 160)
+    switches = [Switch(20, ParameterSet(gain=0x180))]
+    return Case("line_budget", panel_lines, stream([by_top(records)]), [0] * 256, switches)
+
+
 def reset_case():
     rng = random.Random(1007)
     panel_lines = 4
@@ -411,7 +432,7 @@ def ring_case():
 
 def all_cases():
     return [workload_case(8), workload_case(4), backpressure_case(), param_switch_case(), miss_case(), copies_case(),
-            limits_case(), reset_case(), ring_case()]
+            limits_case(), line_budget_case(), reset_case(), ring_case()]
 
 
 # RUN AND CHECK
@@ -504,6 +525,16 @@ def check_stacked(case):
         assert coverage.status == 0, "limits case: a layered panel breaks a limit"
 
 
+def check_line_budget(case, panels):
+    """The line budget case must cross no pixel with an edge, displace nothing and fit one band."""
+    assert case.panel_lines <= model.BAND_LINES and not any(case.grid), "line budget case: more than a band or a grid"
+    for panel in panels:
+        for record in panel.records:
+            sides = (record.xl0, record.xr0, record.xl1, record.xr1)
+            assert record.xl0 == record.xl1 and record.xr0 == record.xr1 and all(x % SUBPIXELS == 0 for x in sides), \
+                f"line budget case: record {record.serial} has an edge inside a pixel"
+
+
 def describe(case, lines, status, panels, seconds):
     bands = []
     for panel in panels:
@@ -559,6 +590,8 @@ def main():
             check_stacked(case)
         if case.name == "reset":
             check_reset_neutral(case, lines)
+        if case.name == "line_budget":
+            check_line_budget(case, panels)
         if case.name != "limits":
             check_no_overlap(case, panels)
         print(describe(case, lines, status, panels, seconds))

@@ -45,6 +45,8 @@ module windward_tb;
   localparam int STALL_AFTER_APPLY_CYCLES = 1000;
   localparam int QUIET_CYCLES = 30000;      // watchdog: clk cycles without a word or a beat while traffic is due
   localparam int REPLAY_LINES = 48;         // lines that the backpressure and ring reset runs want at least
+  localparam int ROTATION_CYCLES = 4;       // line budget: bank rotation and line handshake
+  localparam int WALK_CYCLES = 8;           // line budget: list walk ahead of the sweep
 
   // Resets change this long after a clk edge, as the ring inputs do after a ring_clk edge.
   localparam real DRIVE_DELAY_NS = 1.0;
@@ -589,6 +591,41 @@ module windward_tb;
     $display("FIGURE line_cycles %0d", int'($ceil(mean)));
   endtask
 
+  // With no crossed pixel and no window miss, the line budget leaves only the groups, the rotation and the walk.
+  // The budget has no item for a parameter apply, which restarts the warp's interpolator, so its line is left out.
+  task automatic check_line_budget();
+    int first;
+    int last;
+    int budget;
+    int lines;
+    longint unsigned line_cycles;
+    longint unsigned longest;
+    bit applies;
+    first = 4;
+    last = total_lines - 3;
+    budget = 2048 / lanes + ROTATION_CYCLES + WALK_CYCLES;
+    lines = 0;
+    longest = 0;
+    for (int line = first + 1; line <= last; line++) begin
+      applies = 1'b0;
+      for (int index = 0; index < switch_count; index++)
+        if (switch_line(index) == line)
+          applies = 1'b1;
+      line_cycles = loader.line_end[line] - loader.line_end[line - 1];
+      if (!applies) begin
+        if (line_cycles > budget)
+          fail($sformatf("line %0d took %0d cycles, the budget without crossings and misses is %0d", line,
+                         line_cycles, budget));
+        if (line_cycles > longest)
+          longest = line_cycles;
+        lines++;
+      end
+    end
+    if (lines < 32)
+      fail($sformatf("the line budget case gives %0d line times after the fill, 32 are needed", lines));
+    $display("%0d lines without an apply took at most %0d cycles, budget %0d", lines, longest, budget);
+  endtask
+
   task automatic report_stalls(input bit required);
     int hit;
     hit = loader.stall_bins_hit();
@@ -913,7 +950,7 @@ module windward_tb;
         gap_longest = 8;
       end
       "reset_core", "reset_ring": case_name = "reset";
-      "ring", "limits": begin
+      "ring", "limits", "line_budget": begin
         case_name = test_name;
         ready_mode = READY_ALWAYS;
       end
@@ -972,6 +1009,7 @@ module windward_tb;
 
     case (test_name)
       "workload": report_line_time();
+      "line_budget": check_line_budget();
       "backpressure": report_stalls(1'b1);
       "param_switch", "ring": check_arm_window();
       default: ;
