@@ -144,7 +144,7 @@ signoff-drc-extra: flow
 SIGNOFF_JOBS ?= 8
 CI_LAYOUT_CHECKS = sdc,constrained,exceptions,placement,macros,grid,routing,antenna,parasitics,slack
 
-ci: tool-versions rtl-lint ci-model ci-bench ci-flow ci-layout check-floorplan ci-early ci-checks equiv
+ci: tool-versions rtl-lint ci-model ci-bench ci-flow ci-layout check-floorplan check-floorplan-bad ci-early ci-checks equiv
 
 ci-model:
 	$(PYTHON) -m pytest -q model/test_model.py
