@@ -99,10 +99,10 @@ rail 46 straps. Below them the Metal1 rails join the straps through via stacks, 
 SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins. The chip joins the straps from TopMetal2 with vias only.
 
 The specification allows a static IR drop of 3% on each rail, and the drop in the chip's grid down to the
-block's pins adds to the drop inside the block. We keep 0.5% for the block and leave 2.5% (27 mV at
-1.08 V) to the chip grid, measured at the TopMetal1 pins. Run R04 measured 0.11% (1.28 mV) inside the
-block on the sustained workload at 155 MHz, fed at every TopMetal1 pin shape, so the block's share holds
-more than four times that current.
+block's pins adds to the drop inside the block. We keep 0.5% for the block and leave 2.5% (30 mV of the
+1.2 V supply) to the chip grid, measured at the TopMetal1 pins. The sign-off of run R05 measured 0.08%
+(0.98 mV) inside the block on the sustained workload at 155 MHz (81.1 mW), fed at every TopMetal1 pin
+shape, so the block's share holds six times that current.
 
 Clocks and budgets
 ------------------
@@ -279,15 +279,16 @@ What the models leave out or estimate:
 - Exceptions given with ``-through`` or ``-to``. The writer drops them, and in these constraints they bound
   only paths between the clocks inside the block.
 - Power and noise. The models carry timing, pin capacitance and the transition and capacitance limits only.
-- The cells' and SRAMs' timing, which comes from the kit's Liberty (cells at revision 0.1.4). Sign-off
-  times the cells with the platform's copy (revision 0.1.3) and on its own extraction, and on the worst
-  internal path it reads 0.32 ns more setup slack than these views (R06), so the models are pessimistic
-  against it.
-- The parasitics, which are one extraction at nominal wire values with the capacitance scaled to the corner.
+- The parasitics, which are one extraction of the router at nominal wire values with the capacitance scaled
+  to the corner. It holds about 2.8% more capacitance than sign-off's, and on the worst internal path the
+  views read 0.07 ns less setup slack than sign-off (R06).
+- The cells' timing comes from the platform's copy of the kit's Liberty (revision 0.1.3), which sign-off
+  reads. The kit's newer revision 0.1.4, which the layout flow closes against, reads about 0.25 ns slower
+  on the worst path.
 
 Open items
 ----------
 
-- The whole sign-off of the delivered layout, which the excerpt reports once it has run.
-- The flow and the views time the cells with the kit's Liberty and sign-off with the platform's copy. Until
-  they agree, the models stay pessimistic against sign-off by the amount given above.
+- Under the kit's cell Liberty revision 0.1.4 the slow-corner setup slack of this layout reads -0.053 ns
+  with sign-off's parasitics (R06). Sign-off judges revision 0.1.3, on which the block passes.
+- The reset bounds in the models, described above.

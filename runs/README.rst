@@ -62,3 +62,21 @@ violation count. Each run has its own record.
      - \-
      - 0 (router), 132 (deck)
      - 1,685,246
+   * - R05
+     - 8638923, signed off from 6dedace
+     - keep-outs from NW.b1, designed pin order, whole sign-off
+     - +0.197 (sign-off)
+     - 0
+     - +0.108
+     - \-
+     - 0 (router), 0 (deck)
+     - 1,693,365
+   * - R06
+     - d95ba9a
+     - hand-off views read back
+     - +0.125 (views)
+     - 0
+     - +0.108
+     - \-
+     - \-
+     - 1,693,365

@@ -1,9 +1,10 @@
-On the final database of the layout with pins from the pin order file and the macro keep-outs from NW.b1
-(the flow of commit 8638923), 4 threads. ``make views`` wrote every view in about a minute, in one session
-for the abstract and both SPEF files, one for each of the four timing models and one for each mode's
-constraints. ``make views-readback`` then read each view with another tool in 6.5 minutes. The views and
-the read-back were run twice: first with the kit's cell Liberty, then with the Liberty that sign-off reads
-(see the last section). The figures below are from the second run, except where a table says otherwise.
+Views and read-back scripts of commit d95ba9a, on the final database of the layout with pins from the pin
+order file and the macro keep-outs from NW.b1 (the flow of commit 8638923), 4 threads. ``make views`` wrote
+every view in about a minute, in one session for the abstract and both SPEF files, one for each of the four
+timing models and one for each mode's constraints. ``make views-readback`` then read each view with another
+tool in 6.5 minutes. The views and the read-back were run twice, first with the kit's cell Liberty and then
+with the Liberty that sign-off reads (see the last section). The figures below are from the second run,
+except where a table says otherwise.
 
 The first version of the views target wrote the functional models only, and wrote the abstract and each
 corner's SPEF from the model sessions. It now writes models of ``func`` and ``shift`` at both corners, each
