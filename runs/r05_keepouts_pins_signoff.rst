@@ -99,6 +99,63 @@ Whole sign-off from a clean checkout
     check_floorplan: PASS (0 violations)
     signoff_excerpt: wrote build/views/windward_signoff.txt, verdict PASS
 
+A release run (``signoff run signoff/windward.toml --release``) on the same layout, from the working tree
+of commit 54db3db (which differs from 6dedace only in the CI script and documents), applied the release
+bars and ended in the same verdict::
+
+    PASS  drc          3 of 3 items passed
+          note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    SIGNOFF PASS windward: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 The ``rtl`` check rests 998 of 42,652 compare points (coverage lane operand buses) on 20,000 random
 cycles rather than a proof, and the crossing check searched ``func`` only. Mutants 11 and 30 survive, and
 the specification's verification section argues that neither changes an output.
+
+The kit's extra rule sets
+-------------------------
+
+The whole run leaves the extra rule sets out, as a release of a block over 10,000 cells does.
+``make signoff-drc-extra`` runs them on the final layout with a copy of the configuration that turns them
+on and raises the patience to 12. Its first run (on the GDS of 8638923, equal in every shape to that of
+6dedace) was stopped by mistake after 65 minutes, so only sets 1 and 2 ended with a complete log. The
+second run began at 14:08 and ran the main rules and the six sets on six cores, one core a set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Set
+     - Rules checked (from its log)
+     - Time
+     - Markers
+   * - 0
+     - 194 front-end and device rules (NW, PWB, Act, Gat, pSD, Cnt, TGO, MIM, resistors, bipolars, Seal, Pad)
+     - 140 min
+     - 0
+   * - 1
+     - LU.a
+     - 18 min
+     - 0
+   * - 2
+     - LU.d
+     - 40 min
+     - 0
+   * - 3
+     - LU.d1
+     - 32 min
+     - 0
+   * - 4
+     - LU.c, LU.c1
+     - 74 min
+     - 0
+   * - 5
+     - 93 metal, via, fill and slot rules (M1 to M5, V1 to V4, Slt)
+     - 16 min
+     - 0
+
+Each set logged ``Number of DRC errors for maximum rule set: 0`` and the time above.
+The run ended after 148 minutes with the drc check passed and no note that the extra rules were left out::
+
+    PASS  drc          3 of 3 items passed, 8879 s
+    SIGNOFF PARTIAL windward (not signed off): 1 passed; not run: lock, design, bench, ...
+
+No marker was found, so nothing was added to ``signoff/pending``.

@@ -16,57 +16,71 @@ the unit pipelines are in [doc/units.rst](doc/units.rst), the review table in
 
 ## Targets and results
 
-The RTL is frozen. The figures are from the sign-off of run R04 (commit bb4a182) unless the last column
-says otherwise. DRC fails on one rule, so the design is not signed off.
+The RTL is frozen. The figures come from the whole sign-off of run R05, `make signoff` from a clean
+checkout of commit 6dedace, which ended in:
+
+    SIGNOFF PASS windward: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The project's own checks (scan shift through every chain, the four-state reset check, utilization, clock
+trees, the floorplan check), equivalence and the views passed in the same `make signoff`.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, functional mode, setup at slow, 1.08 V, 125 C | 6.45 ns, 0.19 ns uncertainty, 5% OCV | +0.487 ns slack | R04 sign-off |
-| Hold, functional mode, fast and slow | 0.05 ns uncertainty | +0.107 ns (fast), +0.332 ns (slow) | R04 sign-off |
-| Scan shift mode at 25 MHz | setup and hold | +18.03 ns setup, +0.107 ns hold | R04 sign-off |
-| Ring clock | 25 MHz, asynchronous to `clk` | met, crossings check passed | R04 sign-off |
-| Port budgets (stream 2.9 ns, planes 2.6 ns, ready 3.2 ns, ring 16 ns) | against the mean clock arrival | sdc, constrained and slack checks passed, port skew 0.090 ns | R04 sign-off |
-| Utilization | 62% at freeze | 61.95% routed | R04 |
-| Outline | 3:1, fixed at freeze | core 3461.28 x 1156.68 um (4,003,593 um2), die 3481.44 x 1179.36 um (4,105,871 um2) | R04 |
-| Size | about 100,000 placed instances | 101,023 instances, `LANES` = 4 | R01, R04 |
-| Line time on the sustained workload | 2048/4 + 24 = 536 cycles | 520 cycles (ratio 0.970) | bench run `workload` |
-| Bit-exact against the model | every word | 10 of 10 bench runs, every plane word compared | bench |
+| Core clock, functional mode, setup at slow, 1.08 V, 125 C | 6.45 ns, 0.19 ns uncertainty, 5% OCV | +0.197 ns slack | R05 sign-off |
+| Hold, functional mode, fast and slow | 0.05 ns uncertainty | +0.108 ns (fast), +0.316 ns (slow) | R05 sign-off |
+| Scan shift mode at 25 MHz | setup and hold | +17.65 ns setup, +0.108 ns hold | R05 sign-off |
+| Ring clock | 25 MHz, asynchronous to `clk` | met, crossings check passed | R05 sign-off |
+| Port budgets (stream 2.9 ns, planes 2.6 ns, ready 3.2 ns, ring 16 ns) | against the mean clock arrival | sdc, constrained and slack checks passed, port skew 0.166 ns | R05 sign-off |
+| Utilization | 62% at freeze | 62.15% routed | R05 sign-off |
+| Outline | 3:1, fixed at freeze, die at most 4,106,000 um2 | core 3461.28 x 1156.68 um (4,003,593 um2), die 3481.44 x 1179.36 um (4,105,871 um2) | R05 sign-off |
+| Size | about 100,000 placed instances | 102,130 instances, `LANES` = 4 | R05 sign-off |
+| Line time on the sustained workload | 280 cycles at eight lanes; the specification's line time scales as 2048/LANES + 24, so 536 cycles at four lanes | 520 cycles (ratio 0.970) | bench run `workload` |
+| Bit-exact against the model | every word | 11 of 11 bench runs, every plane word compared | R05 sign-off |
 | Hold within 3 cycles of `plane_ready` falling | asserted | held in the `backpressure` runs, stalls of 1 to 20 cycles at every phase | bench |
-| Static IR drop | 3% per rail | 0.11% (fed at the block's TopMetal1 pins) | R04 sign-off |
-| Routing on Metal1 to Metal5 | no violation | 0 router violations, antennas clean | R04 sign-off |
-| LVS | clean | passed | R04 sign-off |
-| DRC | clean | 132 markers of NW.b1 along the top edge of `u_grid_mem`; extra rule sets 1, 2, 3 and 5: 0 markers | R04 sign-off |
-| Coverage | 90% of lines and branches | 99.29% and 98.58% | sign-off |
-| Mutants | 85% and 70% | passed; survivors listed in R04 | sign-off |
-| Equivalence of the last netlist with the RTL | proved | proved in two steps | `make equiv` |
-| Power | reported | 81.4 mW on the workload | R04 sign-off |
+| Static IR drop | 3% per rail | 0.08% (0.98 mV, fed at the block's TopMetal1 pins) | R05 sign-off |
+| Routing on Metal1 to Metal5 | no violation | 0 router violations, antennas clean | R05 sign-off |
+| LVS | clean | passed | R05 sign-off |
+| DRC, main rules | clean | 0 markers | R05 sign-off |
+| DRC, the kit's extra rule sets | clean | 0 markers in all six sets (`make signoff-drc-extra`, 148 minutes) | R05, own run |
+| Coverage | 90% of lines and branches | 99.29% and 98.58% | R05 sign-off |
+| Mutants | 85% and 70% | 28 of 30 and 20 of 20; survivors 11 and 30 argued equivalent | R05 sign-off |
+| Equivalence of the last netlist with the RTL | proved | the sign-off proves the final netlist against the synthesized one; `make equiv` proves synthesis against the RTL and the final netlist against synthesis | R05 |
+| Power | reported | 81.1 mW on the workload | R05 sign-off |
+| Hand-off views | read back by another tool | every view read back; reset bounds in the models listed | R06 |
 
-Open: the NW.b1 markers above `u_grid_mem` (the macro halo in y must grow so that the first cell row above
-the middle-band macro keeps 1.8 um of PWell to the macro's NWell), the three surviving mutants, and the
-hand-off views, which `make views` writes but which have not been read back by another tool.
+Closed in this release: the NW.b1 markers (keep-outs now derived from the well rule), the pin order (one
+pin order file, held by the floorplan check), the surviving mutant of the apply on every line start, and
+the views, which are now read back. Open: mutants 11 and 30, which we argue change no output but which
+the sign-off's prover does not decide; the reset bounds, which the timing models turn into recovery times
+that credit the clock's insertion delay; the slow-corner setup under the kit's newer cell Liberty
+(revision 0.1.4), which reads -0.053 ns where the sign-off's revision 0.1.3 reads +0.197 ns; and the `rtl`
+check, which rests 998 compare points on random cycles rather than a proof.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the RTL lint, the model's tests, the
 sign-off's lock, design, bench and mutant checks, synthesis and the layout flow through routing, the
 sign-off's constraint, placement, routing and timing checks on the routed database, the early check on
-the placed DEF, the floorplan check, the project's own checks and equivalence.
+the placed DEF, the floorplan check and its bad case, the project's own checks and equivalence.
 
 | Target | What it does |
 |---|---|
 | `make sim` | The ten testbench runs in the four-state simulator |
 | `make synth` | Synthesis into `build/synth` |
 | `make flow` | Floorplan, placement, clock trees, routing, ECO and final stage into `build/flow` |
-| `make views` | GDS, LEF, Liberty (slow and fast), netlist, SPEF and SDC by mode into `build/views` |
+| `make views` | GDS, LEF, Liberty of each mode at slow and fast, netlist, SPEF, SDC by mode, pin order and sign-off excerpt into `build/views` |
+| `make views-readback` | Reads every view back with another tool |
 | `make equiv` | Equivalence of the last netlist of the flow with the RTL |
 | `make checks` | The project's own checks: reset X, scan shift, utilization, clock trees |
-| `make signoff` | Everything from a clean checkout to GDS, then the whole sign-off (outside CI) |
+| `make check-floorplan` | The floorplan check on the placed DEF: outline, macros, well keep-outs, pin order, scan |
+| `make signoff` | Everything from a clean checkout to GDS, the whole sign-off, then the project's checks, equivalence and the views (outside CI) |
+| `make signoff-drc-extra` | The kit's extra DRC rule sets on the final layout, in a run of their own (outside CI) |
 | `make model` | Regenerates the testbench vectors in `tests/cases` from the reference model |
 
 A stage reruns only when the content of its inputs changes. `build/` may be a link to a cache folder.
 
 The project needs the IHP SG13G2 PDK in `$PDK_ROOT`, OpenROAD-flow-scripts' IHP platform in
-`$FLOW_HOME`, Python 3 with pytest, Verilator, KLayout, ImageMagick for the README picture, and the
+`$FLOW_HOME`, Python 3 with pytest and KLayout's module, OpenSTA, Verilator, KLayout, ImageMagick for the README picture, and the
 machine's `signoff` command, which is the project's sign-off. The synthesis, layout, simulation and
 equivalence tools, their versions and which step each runs are in [tools/](tools/README.rst); no file
 outside that folder names them.
