@@ -22,7 +22,9 @@ checkout of commit 6dedace, which ended in:
     SIGNOFF PASS windward: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 The project's own checks (scan shift through every chain, the four-state reset check, utilization, clock
-trees, the floorplan check), equivalence and the views passed in the same `make signoff`.
+trees, the floorplan check), equivalence and the views passed in the same `make signoff`. A run with the
+release bars (`signoff run --release`) on the same layout ended in the same verdict, and this layout is
+release 1.0 of the block.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
