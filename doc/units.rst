@@ -28,6 +28,11 @@ Write   1       ``write_*_q``                                 one bank write a c
   the record is complete after 20 (21 for an append behind a tail). A panel's first record waits at least
   three more cycles for its band to open.
 - The divider holds a record for ten cycles, so the stream carries one record in ten cycles at most.
+- ``divide_start_q`` starts the dividers. It is loaded in the same cycle as ``take_q``, with the discard
+  decision that ``checked_discard`` takes in that cycle, and so always equals ``take_q`` with a kept record.
+  It has its own register because it selects 140 operand bits ahead of three subtract steps. Decoded from
+  ``take_q``, that select led the worst path, which failed by 0.053 ns under the kit's current cell Liberty
+  (run R06). Records and cycles are unchanged.
   ``s_axis_tready`` falls whenever a complete record waits in the beat registers, which covers the waits for
   the divider, for the record's band to open and for the copy pass of the band before.
 - Copies share the key, store and write stages. They go to the band that opens next, whose stream records wait

@@ -256,11 +256,12 @@ module edge_setup (
   logic        divide_full_q;
   logic        divide_first_q;      // record opens a panel that has not been started yet
   logic        leave_q;             // the divided record goes to the key stage or is dropped in this cycle
-  logic        divide_start;
+  logic        divide_start_q;      // the divider takes the checked record in this cycle
   logic        divide_done;
   logic        divide_clk;
 
   logic        record_checked_next;
+  logic        discard_next;
   logic        divide_full_next;
   logic        divide_member;
   logic        key_empty_next;
@@ -299,7 +300,8 @@ module edge_setup (
   // Take and leave are decided a cycle ahead, so the divider's operand select and the key stage's
   // load come straight from registers. A record leaves in the cycle its last step ends, and the
   // next one starts in the same cycle, which keeps one record every ten cycles.
-  assign divide_start = take_q && !checked_discard;
+  // The start is registered apart from take_q, with the discard decision that checked_discard will
+  // hold, because the select of 140 operand bits in front of three subtract steps sets the clock.
   assign divide_advance = (divide_count_q != 4'd0) && (divide_count_q != 4'd10);
   assign divide_last_step = (divide_count_q == 4'd9);
   assign divide_finished = (divide_count_q == 4'd10);
@@ -307,6 +309,7 @@ module edge_setup (
   assign divide_band = divide_y0[19:12];
 
   assign record_checked_next = (record_checked_q && !take_q) || record_check;
+  assign discard_next = record_check ? (bad_record || out_of_order) : checked_discard;
   assign divide_full_next = (divide_full_q && !leave_q) || take_q;
   assign divide_member = divide_full_q && !leave_q && (!divide_first_q || gate_start);
   assign key_empty_next = (!key_full_q || key_leave) && !key_load;
@@ -322,12 +325,14 @@ module edge_setup (
       divide_first_q <= 1'b0;
       divide_count_q <= 4'd0;
       take_q <= 1'b0;
+      divide_start_q <= 1'b0;
       leave_q <= 1'b0;
     end else begin
       take_q <= take_next;
+      divide_start_q <= take_next && !discard_next;
       leave_q <= leave_next;
       divide_full_q <= divide_full_next;
-      if (divide_start) begin
+      if (divide_start_q) begin
         divide_count_q <= 4'd1;
       end else if (divide_advance) begin
         divide_count_q <= divide_count_q + 4'd1;
@@ -362,7 +367,7 @@ module edge_setup (
   slope_divider u_left_divider (
     .clk       (clk),
     .scan_en   (scan_en),
-    .start     (divide_start),
+    .start     (divide_start_q),
     .advance   (divide_advance),
     .magnitude (checked_left_magnitude),
     .divisor   (checked_height),
@@ -373,7 +378,7 @@ module edge_setup (
   slope_divider u_right_divider (
     .clk       (clk),
     .scan_en   (scan_en),
-    .start     (divide_start),
+    .start     (divide_start_q),
     .advance   (divide_advance),
     .magnitude (checked_right_magnitude),
     .divisor   (checked_height),
