@@ -530,6 +530,11 @@ module coverage_sets #(
     assign group_shift[k][0] = cell_left_shift[held];
     assign group_shift[k][1] = cell_right_shift[held];
     assign group_height[k] = cell_height[held];
+
+    // Cell indices in range
+    // The check also runs in reset, because a disable on reset_n makes the lint report a synchronous use of it.
+    assert property (@(posedge clk) (source < 5'(CELLS)) && (held < 5'(CELLS)))
+      else $fatal(1, "coverage_sets column %0d: cell index past the last cell (source %0d, held %0d)", k, source, held);
   end
 
   // FLAGS
