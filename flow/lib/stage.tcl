@@ -154,3 +154,18 @@ proc write_corner_spef {nominal corner_file scale} {
     close $input
     close $output
 }
+
+# Extracts the parasitics with sign-off's rules and corners: one extraction at nominal, with each corner's capacitance
+# scaled by its rc_scale, read as that corner's parasitics. The router's extractor gives about 3% more capacitance
+# than sign-off's on the same rules, so the repairs that follow err on the slow side.
+proc read_extracted_parasitics {} {
+    extract_parasitics -ext_model_file $::extraction_rules
+    set nominal [stage_dir]/nominal.spef
+    write_spef $nominal
+    dict for {corner values} $::corners {
+        set spef [stage_dir]/$corner.spef
+        write_corner_spef $nominal $spef [dict get $values rc_scale]
+        read_spef -corner $corner $spef
+    }
+    file delete $nominal
+}

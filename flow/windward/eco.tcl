@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 # TIMING BEFORE
-extract_parasitics -ext_model_file $extraction_rules -for_timing
+read_extracted_parasitics
 report_stage_timing eco_before
 
 # EDITS
@@ -9,7 +9,7 @@ report_stage_timing eco_before
 remove_fillers
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
@@ -22,6 +22,6 @@ global_connect
 check_antennas -report_file [stage_dir]/antenna.rpt
 
 # TIMING AFTER
-extract_parasitics -ext_model_file $extraction_rules -for_timing
+read_extracted_parasitics
 report_stage_timing eco
 save_stage

@@ -6,7 +6,7 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 # TIMING
-extract_parasitics -ext_model_file $extraction_rules -for_timing
+read_extracted_parasitics
 report_stage_timing final
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [stage_dir]/electrical.rpt
 

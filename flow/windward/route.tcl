@@ -30,6 +30,6 @@ detailed_route -output_drc [stage_dir]/route_drc.rpt -bottom_routing_layer Metal
 check_antennas -report_file [stage_dir]/antenna.rpt
 
 # TIMING
-extract_parasitics -ext_model_file $extraction_rules -for_timing
+read_extracted_parasitics
 report_stage_timing route
 save_stage

@@ -103,6 +103,7 @@ set macro_clock_advance 0.4
 
 # TIMING REPAIR
 set setup_margin 0.0
+set eco_setup_margin 0.15
 set hold_margin 0.03
 set sram_hold_uncertainty [expr {0.05 + 0.1}]
 set slew_margin 10
