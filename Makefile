@@ -121,11 +121,12 @@ model:
 	$(PYTHON) model/gen_vectors.py $(MODEL_ARGS)
 
 # SIGN-OFF
-# The whole sign-off on the final layout, then the project's own checks and the hand-off views.
+# The whole sign-off on the final layout, then the project's own checks, the hand-off views and the timing under
+# both cell Liberty revisions.
 SIGNOFF_WHOLE_JOBS ?= 12
 signoff: synth flow
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_WHOLE_JOBS); status=$$?; \
-	    $(MAKE) checks check-floorplan equiv views && exit $$status
+	    $(MAKE) checks check-floorplan equiv views timing-revisions && exit $$status
 
 # The kit's extra DRC rule sets, which the whole run leaves out, on the final layout in a run of their own. Each set
 # runs on one core for up to two hours, so the copy of the configuration raises the patience.

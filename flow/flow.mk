@@ -84,8 +84,8 @@ flow: final
 # HAND-OFF VIEWS
 # The views are written from one final database: FLOW_VIEW_FINAL may name a copy of the final stage's folder, and
 # FLOW_VIEW_DIR then a work folder beside it. Each timing model comes from a session with one corner and one mode,
-# under constraints without driving cells, which the model would otherwise count into every arc. Parasitics and the
-# abstract share one session, and each mode's constraints are written from a session of their own.
+# under constraints without driving cells, which the model would otherwise count into every arc. The parasitics come
+# from OpenROAD on the final DEF, as sign-off's do, and each mode's constraints are written from a session of their own.
 FLOW_VIEWS ?= build/views
 FLOW_VIEW_FINAL ?= $(FLOW_BUILD)/final
 FLOW_VIEW_DIR ?= $(FLOW_BUILD)/views
@@ -103,6 +103,8 @@ FLOW_VIEW_FILES = $(FLOW_VIEWS)/windward.gds $(FLOW_VIEWS)/windward.v $(FLOW_VIE
     $(FLOW_VIEW_LIB) $(FLOW_VIEW_SDC_FILES) $(FLOW_VIEWS)/windward_pins.txt
 flow_view_environment = FLOW_STAGE_DIR=$(FLOW_VIEW_DIR) FLOW_VIEWS=$(FLOW_VIEWS) FLOW_THREADS=$(FLOW_THREADS) \
     FLOW_INPUT_DB=$(FLOW_VIEW_FINAL)/windward.odb FLOW_CLOCK_TREE_BUILT=1
+FLOW_EXTRACTOR ?= openroad -exit -no_init
+FLOW_EXTRACTOR_VERSION := $(shell $(firstword $(FLOW_EXTRACTOR)) -version 2>/dev/null)
 
 $(FLOW_VIEW_DIR)/inputs.sum: $(FLOW_VIEW_FINAL)/windward.odb FORCE
 	$(call flow_stamp,$(PNR) $(PNR_VERSION) views,$(FLOW_VIEW_FINAL)/windward.odb $(FLOW_VIEW_SCRIPTS) $(SDC_FILES))
@@ -111,15 +113,27 @@ $(FLOW_VIEW_SDC)/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	sed '/^ *set_driving_cell /d' $< > $@
 
-$(FLOW_VIEWS)/windward.lef $(FLOW_VIEW_SPEF) &: $(FLOW_VIEW_DIR)/inputs.sum
+$(FLOW_VIEWS)/windward.lef: $(FLOW_VIEW_DIR)/inputs.sum
 	@mkdir -p $(FLOW_VIEWS)
+	rm -f $@
 	$(flow_view_environment) FLOW_VIEW_STEP=layout $(PNR) flow/windward/views.tcl 2>&1 | tee $(FLOW_VIEW_DIR)/layout.log
-	@for view in $(FLOW_VIEWS)/windward.lef $(FLOW_VIEW_SPEF); do \
+	@test -s $@ || { echo "views: $@ was not written" >&2; exit 1; }
+
+$(FLOW_VIEW_DIR)/parasitics.sum: $(FLOW_VIEW_FINAL)/windward.def FORCE
+	$(call flow_stamp,$(FLOW_EXTRACTOR) $(FLOW_EXTRACTOR_VERSION) parasitics,$(FLOW_VIEW_FINAL)/windward.def $(FLOW_VIEW_SCRIPTS))
+
+$(FLOW_VIEW_SPEF) &: $(FLOW_VIEW_DIR)/parasitics.sum
+	@mkdir -p $(FLOW_VIEWS)
+	rm -f $(FLOW_VIEW_SPEF)
+	FLOW_STAGE_DIR=$(FLOW_VIEW_DIR) FLOW_VIEWS=$(FLOW_VIEWS) FLOW_THREADS=$(FLOW_THREADS) FLOW_VIEW_STEP=parasitics \
+	    FLOW_VIEW_DEF=$(FLOW_VIEW_FINAL)/windward.def $(FLOW_EXTRACTOR) flow/windward/views.tcl 2>&1 \
+	    | tee $(FLOW_VIEW_DIR)/parasitics.log
+	@for view in $(FLOW_VIEW_SPEF); do \
 	    test -s $$view || { echo "views: $$view was not written" >&2; exit 1; }; done
 
 define flow_view_model
 $(FLOW_VIEWS)/windward_$(1)_$(2).lib: $(FLOW_VIEWS)/windward_$(2).spef $(FLOW_VIEW_SDC)/windward_$(1).sdc \
-    $(FLOW_VIEW_SDC)/windward_common.sdc
+    $(FLOW_VIEW_SDC)/windward_common.sdc constraints/windward_models.sdc
 	$(flow_view_environment) FLOW_VIEW_STEP=model FLOW_VIEW_MODE=$(1) FLOW_CORNER=$(2) \
 	    FLOW_SDC=$(FLOW_VIEW_SDC)/windward_$(1).sdc $(PNR) flow/windward/views.tcl 2>&1 \
 	    | tee $(FLOW_VIEW_DIR)/model_$(1)_$(2).log
@@ -164,12 +178,14 @@ $(FLOW_VIEWS)/windward_signoff.txt: $(FLOW_VIEWS)/windward.gds $(FLOW_VIEW_FINAL
 flow-views: $(FLOW_VIEW_FILES) views-report
 
 # READ-BACK
-# Every view is read by another tool than the one that wrote it. The bad case drops one pin from a copy of the LEF,
-# which the read-back must refuse.
+# Every view is read by another tool than the one that wrote it, and each corner's SPEF is compared with sign-off's.
+# The bad cases, which the read-back must refuse, are a copy of the LEF without one pin, one with a gate area
+# changed, and a copy of sign-off's slow SPEF with the capacitance unit of another corner.
 FLOW_READBACK_DIR ?= $(FLOW_VIEW_DIR)/readback
 FLOW_READBACK_JOBS ?= 4
+FLOW_SIGNOFF_SPEF_DIR ?= $(dir $(FLOW_SIGNOFF_REPORT))parasitics
 FLOW_READBACK = $(FLOW_PYTHON) scripts/readback_views.py --def $(FLOW_VIEW_FINAL)/windward.def \
-    --constraints constraints --jobs $(FLOW_READBACK_JOBS)
+    --constraints constraints --jobs $(FLOW_READBACK_JOBS) --signoff-spef-dir $(FLOW_SIGNOFF_SPEF_DIR)
 
 .PHONY: views-readback views-readback-bad
 views-readback: $(FLOW_VIEW_FILES)
@@ -183,6 +199,18 @@ views-readback-bad: $(FLOW_VIEW_FILES)
 	awk '/^  PIN s_axis_tvalid$$/ { skip = 1 } !skip { print } /^  END s_axis_tvalid$$/ { skip = 0 }' \
 	    $(FLOW_VIEWS)/windward.lef > $(FLOW_READBACK_DIR)_bad/views/windward.lef
 	! $(FLOW_READBACK) --views $(FLOW_READBACK_DIR)_bad/views --work $(FLOW_READBACK_DIR)_bad --only lef,gds
+	mkdir -p $(FLOW_READBACK_DIR)_bad/antenna $(FLOW_READBACK_DIR)_bad/parasitics
+	awk '/^  PIN s_axis_tvalid$$/ { pin = 1 } pin && sub(/ANTENNAGATEAREA [0-9.]+/, "ANTENNAGATEAREA 0.999") { pin = 0 } 1' \
+	    $(FLOW_VIEWS)/windward.lef > $(FLOW_READBACK_DIR)_bad/antenna/windward.lef
+	! $(FLOW_READBACK) --views $(FLOW_READBACK_DIR)_bad/antenna --work $(FLOW_READBACK_DIR)_bad --only antenna \
+	    > $(FLOW_READBACK_DIR)_bad/antenna.log 2>&1
+	grep -E '^FAIL antenna: .*differ: s_axis_tvalid ANTENNAGATEAREA' $(FLOW_READBACK_DIR)_bad/antenna.log
+	sed '1,20s/^\*C_UNIT .*/*C_UNIT 1 PF/' $(FLOW_SIGNOFF_SPEF_DIR)/slow_1p08V_125C.spef \
+	    > $(FLOW_READBACK_DIR)_bad/parasitics/slow_1p08V_125C.spef
+	ln -s $(abspath $(FLOW_SIGNOFF_SPEF_DIR))/fast_1p32V_m40C.spef $(FLOW_READBACK_DIR)_bad/parasitics/
+	! $(FLOW_READBACK) --views $(FLOW_VIEWS) --work $(FLOW_READBACK_DIR)_bad --only spef \
+	    --signoff-spef-dir $(FLOW_READBACK_DIR)_bad/parasitics > $(FLOW_READBACK_DIR)_bad/parasitics.log 2>&1
+	grep -E "^FAIL spef slow: header .* not this corner's scale" $(FLOW_READBACK_DIR)_bad/parasitics.log
 
 # Picture of any stage, for example make flow-picture FLOW_PICTURE_STAGE=floorplan
 FLOW_PICTURE_STAGE ?= place
@@ -216,3 +244,55 @@ check-floorplan-bad: $(FLOORPLAN_CHECK_DEF)
 	    > $(FLOORPLAN_BAD)/settings.log 2>&1
 	grep -E 'FAIL wells: macro_halo_y 2.0 um is under' $(FLOORPLAN_BAD)/settings.log
 	@echo "check-floorplan-bad: the check failed on each broken input, as it must"
+
+# TIMING UNDER BOTH CELL LIBERTY REVISIONS
+# Sign-off times the cells with the platform's Liberty (revision 0.1.3), and the flow closes with the kit's (0.1.4).
+# The final layout is timed under both, in each mode and corner, with sign-off's own parasitics: a sign-off run of
+# the parasitics check alone extracts them from the final layout. Any negative slack fails the target.
+TIMING_DIR ?= $(FLOW_BUILD)/timing
+TIMING_PARASITICS ?= build/signoff/timing_parasitics
+TIMING_CONFIG ?= signoff/windward.toml
+TIMING_MODES = func shift
+TIMING_CORNERS = slow fast
+TIMING_REVISIONS = kit platform
+TIMING_SIGNOFF_CORNER_slow = slow_1p08V_125C
+TIMING_SIGNOFF_CORNER_fast = fast_1p32V_m40C
+TIMING_SCRIPTS = flow/lib/stage.tcl flow/windward/settings.tcl flow/windward/setup.tcl flow/windward/timing.tcl
+
+# Sign-off refuses an out folder that holds files of its own, so the stamps stand beside it.
+$(TIMING_PARASITICS).sum: $(FLOW_FINAL_DEF) FORCE
+	$(call flow_stamp,signoff parasitics,$(FLOW_FINAL_DEF) $(TIMING_CONFIG))
+
+$(TIMING_PARASITICS).passed: $(TIMING_PARASITICS).sum
+	rm -f $@
+	$(SIGNOFF) run $(TIMING_CONFIG) --only parasitics --out $(TIMING_PARASITICS)
+	touch $@
+
+define timing_session
+$(TIMING_DIR)/$(1)_$(2)_$(3).rpt: $(TIMING_PARASITICS).passed $(FLOW_BUILD)/final/windward.odb $(TIMING_SCRIPTS) \
+    constraints/windward_$(1).sdc constraints/windward_common.sdc
+	@mkdir -p $(TIMING_DIR)
+	FLOW_STAGE_DIR=$(TIMING_DIR) FLOW_THREADS=1 FLOW_INPUT_DB=$(FLOW_BUILD)/final/windward.odb FLOW_CLOCK_TREE_BUILT=1 \
+	    FLOW_CORNER=$(2) FLOW_MODE=$(1) FLOW_LIBERTY=$(3) FLOW_SDC=constraints/windward_$(1).sdc \
+	    FLOW_SPEF=$(TIMING_PARASITICS)/parasitics/$(TIMING_SIGNOFF_CORNER_$(2)).spef \
+	    $(PNR) flow/windward/timing.tcl > $(TIMING_DIR)/$(1)_$(2)_$(3).log 2>&1 || { tail -n 20 $(TIMING_DIR)/$(1)_$(2)_$(3).log; exit 1; }
+	@test -s $$@ || { echo "timing: $$@ was not written" >&2; exit 1; }
+endef
+
+$(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(foreach revision,$(TIMING_REVISIONS),\
+    $(eval $(call timing_session,$(mode),$(corner),$(revision))))))
+
+TIMING_REPORTS = $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(foreach revision,$(TIMING_REVISIONS),\
+    $(TIMING_DIR)/$(mode)_$(corner)_$(revision).rpt)))
+
+.PHONY: timing-revisions
+timing-revisions: $(TIMING_REPORTS)
+	$(FLOW_PYTHON) scripts/timing_table.py $(TIMING_REPORTS)
+
+# ENVIRONMENT
+# The scripts read these from the environment, and each recipe sets the ones it needs. Make would otherwise pass a
+# value given on its command line to every stage, so that make views FLOW_VIEWS=... rebuilt the layout as a view.
+# This stands after every assignment, because unexport defines a variable that is not set yet, and ?= then leaves
+# it empty.
+unexport FLOW_CLOCK_TREE_BUILT FLOW_CORNER FLOW_DEF FLOW_IMAGE FLOW_INPUT_DB FLOW_LIBERTY FLOW_MODE FLOW_NETLIST \
+    FLOW_SDC FLOW_SPEF FLOW_STAGE_DIR FLOW_THREADS FLOW_VIEWS FLOW_VIEW_DEF FLOW_VIEW_MODE FLOW_VIEW_STEP PNR_CTS_OPTIONS

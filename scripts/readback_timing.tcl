@@ -9,6 +9,12 @@ if {$::env(READBACK_SPEF) ne ""} {
 set ::clock_tree_built 1
 read_sdc $::env(READBACK_SDC)
 
+# The reset paths that the timing models leave out, for the flat run that a model is compared with
+if {$::env(READBACK_MODEL_MODE) ne ""} {
+    set model_mode $::env(READBACK_MODEL_MODE)
+    source $::env(READBACK_MODEL_SDC)
+}
+
 # PORT SLACKS
 # The worst slack of the paths that start or end at each port, or INF where none does. Clock ports carry no data.
 proc port_slack {port direction path_delay} {

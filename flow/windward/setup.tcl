@@ -13,8 +13,13 @@ if {[info exists ::env(FLOW_THREADS)]} {
 if {[info exists ::env(FLOW_CORNER)]} {
     set corners [dict create $::env(FLOW_CORNER) [dict get $corners $::env(FLOW_CORNER)]]
 }
+# FLOW_LIBERTY names the revision: kit (the flow's) or platform (sign-off's, which the views take by default).
 proc find_liberty {name} {
-    set folders [expr {[info exists ::env(FLOW_VIEWS)] ? $::view_liberty_dirs : $::flow_liberty_dirs}]
+    set revision [expr {[info exists ::env(FLOW_VIEWS)] ? "platform" : "kit"}]
+    if {[info exists ::env(FLOW_LIBERTY)]} {
+        set revision $::env(FLOW_LIBERTY)
+    }
+    set folders [dict get [list kit $::flow_liberty_dirs platform $::view_liberty_dirs] $revision]
     foreach folder $folders {
         if {[file exists $folder/$name]} {
             return $folder/$name
@@ -57,8 +62,8 @@ proc read_constraints {} {
 if {[info exists ::env(FLOW_CLOCK_TREE_BUILT)]} {
     set ::clock_tree_built 1
 }
-# A hand-off view reads its constraints itself, once its parasitics are known.
-if {![info exists ::env(FLOW_VIEWS)]} {
+# A hand-off view or a timing report reads its constraints itself, once its parasitics are known.
+if {![info exists ::env(FLOW_VIEWS)] && ![info exists ::env(FLOW_SPEF)]} {
     read_constraints
 }
 

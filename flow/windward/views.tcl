@@ -1,22 +1,56 @@
-source [file join [file dirname [info script]] setup.tcl]
-
 set views $::env(FLOW_VIEWS)
 file mkdir $views
 set step $::env(FLOW_VIEW_STEP)
 
-# ABSTRACT AND PARASITICS
-# One extraction at nominal wire values is written twice, with its capacitance unit scaled to each corner, as sign-off
-# scales its own. Every layer that carries metal is blocked over the whole die, and the chip reaches the block at
-# its pins only.
-if {$step eq "layout"} {
-    write_abstract_lef -bloat_occupied_layers $views/$design_name.lef
+# PARASITICS
+# The SPEF files are extracted as sign-off extracts its own: by OpenRCX in OpenROAD on the final DEF, with the kit's
+# rules and the cut resistances of the kit's technology LEF, once at nominal, and written once a corner with the
+# capacitance unit scaled. The router's extractor read 2.8% more capacitance on the same rules, and none of its
+# engines matched sign-off's values net by net.
+if {$step eq "parasitics"} {
+    set flow_root [file dirname [file dirname [file normalize [info script]]]]
+    source $flow_root/windward/settings.tcl
+    source $flow_root/lib/stage.tcl
+    set_thread_count $::env(FLOW_THREADS)
 
+    foreach lef $lef_files {
+        read_lef $lef
+    }
+    read_def $::env(FLOW_VIEW_DEF)
+
+    # Cut resistances
+    set kit_db [odb::dbDatabase_create]
+    odb::read_lef $kit_db $kit_root/sg13g2_stdcell/lef/sg13g2_tech.lef
+    foreach cut [[$kit_db getTech] getLayers] {
+        if {[$cut getType] ne "CUT"} {
+            continue
+        }
+        set layer [[ord::get_db_tech] findLayer [$cut getName]]
+        if {$layer eq "NULL"} {
+            error "views: the layout has no cut layer [$cut getName]"
+        }
+        $layer setResistance [$cut getResistance]
+        puts [format "views: %s %.2f ohm" [$cut getName] [$cut getResistance]]
+    }
+    odb::dbDatabase_destroy $kit_db
+
+    # Extraction at nominal
+    define_process_corner -ext_model_index 0 nominal
     extract_parasitics -ext_model_file $extraction_rules
     write_spef [stage_dir]/nominal.spef
     dict for {corner values} $corners {
         write_corner_spef [stage_dir]/nominal.spef $views/${design_name}_$corner.spef [dict get $values rc_scale]
     }
     file delete [stage_dir]/nominal.spef
+    exit
+}
+
+source [file join [file dirname [info script]] setup.tcl]
+
+# ABSTRACT
+# Every layer that carries metal is blocked over the whole die, and the chip reaches the block at its pins only.
+if {$step eq "layout"} {
+    write_abstract_lef -bloat_occupied_layers $views/$design_name.lef
     exit
 }
 
@@ -28,6 +62,8 @@ if {$step eq "model"} {
     set mode $::env(FLOW_VIEW_MODE)
     read_spef -corner $corner $views/${design_name}_$corner.spef
     read_sdc $::env(FLOW_SDC)
+    set model_mode $mode
+    source [file join [file dirname $flow_root] constraints windward_models.sdc]
 
     set line [format "model %s %s wns %.3f tns %.3f hold %.3f" $mode $corner [worst_slack -max] \
         [total_negative_slack -max] [worst_slack -min]]
