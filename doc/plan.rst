@@ -318,6 +318,13 @@ capture on the other:
 - neither toggle detector runs while the other side is in reset, and an access in flight at either reset is
   dropped (answered with an error response when the ring side survives).
 
+In ``shift`` no data crosses between the clocks. Every register of the layout is a scan flop on one of the
+16 chains, each chain on one clock, and ``scan_en`` selects the chain input, so each register takes its
+predecessor on its own clock. The paths between the clocks that timing still lists in ``shift`` end at D
+pins that the scan mux does not select, or start at a reset pin, which reaches the other side's synchronizer
+through the ``test_mode`` bypass and which the tester holds inactive while the chains shift. The crossing
+check therefore searches ``func`` only, and the crossing entries of ``shift`` name the reset bypass alone.
+
 Memories
 --------
 

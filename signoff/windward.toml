@@ -41,6 +41,8 @@ names = ["s_axis_tdata[60]", "s_axis_tdata[61]", "s_axis_tdata[62]", "s_axis_tda
 reason = "bits 63:60 of both record beats are ignored by the record format, so nothing reads them"
 
 # CROSSINGS
+# The check searches func only, since shift only shifts the chains, each on one clock. The plan's section on clocks
+# and resets says why shift has no crossing to check; its one entry here names the reset bypass.
 
 [[crossing]]
 scheme = "reset"
