@@ -16,7 +16,7 @@ Views
 ``make views`` writes the views from the final database into ``build/views``, and ``make views-readback``
 reads each of them with a tool other than the one that wrote it. A view that cannot be written stops
 ``make views`` with an error that names it, and so does a missing sign-off report. The figures below come
-from run R06, which read back the views of the final layout.
+from run R08, which read back the views of the release 1.1 layout.
 
 .. list-table::
    :header-rows: 1
@@ -40,12 +40,13 @@ from run R06, which read back the views of the final layout.
    * - ``windward_slow.spef``, ``windward_fast.spef``
      - slow, fast
      -
-     - a D_NET for every net with two or more pins, capacitance scaled by 1.12 and 0.88
+     - sign-off's extraction (OpenRCX, the kit's rules, capacitance scaled by 1.12 and 0.88); equal to
+       sign-off's SPEF on every net
    * - ``windward_func_slow.lib``, ``windward_func_fast.lib``
      - slow, fast
      - ``func``
-     - black-box timing matches flat timing at every port within the derate, except the reset recovery
-       listed below
+     - black-box timing matches flat timing at every port within the derate; ``rst_n`` and ``ring_rst_n``
+       have no arc (see "Reset pins")
    * - ``windward_shift_slow.lib``, ``windward_shift_fast.lib``
      - slow, fast
      - ``shift``
@@ -67,6 +68,27 @@ from run R06, which read back the views of the final layout.
 The slow corner is 1.08 V and 125 C with the extraction's capacitance scaled by 1.12, and the fast corner
 is 1.32 V and -40 C (the SRAMs' fast view is at -55 C) with a scale of 0.88. Resistance is nominal in both
 SPEF files, as in sign-off.
+
+Cell Liberty revision
+---------------------
+
+The block is signed off with the platform's copy of the kit's cell Liberty, revision 0.1.3, and the timing
+models are written with it. The kit's current revision 0.1.4 has the same delay and constraint tables within
+15 ps, but gives every input pin a capacitance range about 10% either side of the old value, and the timer
+loads setup paths with the top of that range and hold paths with the bottom. On the release 1.1 layout,
+with sign-off's parasitics (run R07, ``make timing-revisions``):
+
+=====================  ===============  ===============  ==============  ==============
+Mode, corner           Setup, 0.1.3     Setup, 0.1.4     Hold, 0.1.3     Hold, 0.1.4
+=====================  ===============  ===============  ==============  ==============
+``func`` slow          +0.423 ns        +0.228 ns        +0.335 ns       +0.298 ns
+``func`` fast          +2.582 ns        +2.553 ns        +0.110 ns       +0.082 ns
+``shift`` slow         +17.828 ns       +17.787 ns       +0.335 ns       +0.298 ns
+``shift`` fast         +21.518 ns       +21.473 ns       +0.110 ns       +0.082 ns
+=====================  ===============  ===============  ==============  ==============
+
+A chip timed with revision 0.1.4 therefore sees the block about 0.2 ns slower at slow and 0.03 ns less hold
+at fast than the models state, and both stay positive. The SRAM Liberty is the same in both places.
 
 Pins
 ----
@@ -90,6 +112,14 @@ west to east within each window. A free slot separates the interfaces.
      - two free slots, ``plane_data[0:31]``, ``rst_n``, free slot, ``clk``, free slot,
        ``plane_data[32:63]``, ``plane_valid``, ``plane_last``, ``plane_ready``
 
+The LEF gives each signal pin its antenna figures: the partial metal, side and cut areas of the block's own
+wiring on each layer, the gate area behind an input, the diffusion area behind an output, and for inputs the
+largest cumulative ratio that the block's wiring already takes (``ANTENNAMAXAREACAR``). The read-back
+rebuilds these areas from the final DEF and finds them equal. Against the kit's cumulative limit of 200, the
+pins with the least room left for chip wiring before a diode is needed are ``ring_in_valid`` (4.15 um2 of
+Metal4), ``ring_in_data[0]`` (4.77 um2), ``plane_ready`` (6.20 um2 of Metal5) and ``scan_in[15]`` (6.30 um2),
+so the chip should drive these pins from a short stub or place a diode beside them.
+
 Supplies and IR drop
 --------------------
 
@@ -100,8 +130,8 @@ SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins. The chip joins the straps from
 
 The specification allows a static IR drop of 3% on each rail, and the drop in the chip's grid down to the
 block's pins adds to the drop inside the block. We keep 0.5% for the block and leave 2.5% (30 mV of the
-1.2 V supply) to the chip grid, measured at the TopMetal1 pins. The sign-off of run R05 measured 0.08%
-(0.98 mV) inside the block on the sustained workload at 155 MHz (81.1 mW), fed at every TopMetal1 pin
+1.2 V supply) to the chip grid, measured at the TopMetal1 pins. The sign-off of run R08 measured 0.08%
+(0.95 mV) inside the block on the sustained workload at 155 MHz (81.7 mW), fed at every TopMetal1 pin
 shape, so the block's share holds six times that current.
 
 Clocks and budgets
@@ -219,6 +249,27 @@ order:
 The grid memory is cleared by neither reset, so software loads the rows that a panel uses before its first
 line.
 
+Reset pins
+~~~~~~~~~~
+
+In ``func`` the chip need meet no timing relation between ``rst_n`` or ``ring_rst_n`` and either clock, and
+the timing models give these pins no arc. That is enough for these reasons:
+
+- Each pin reaches only the clear pins of reset synchronizers, which act on assertion at once, in any phase
+  of the clock.
+- Release is taken by two flops of each clock before the logic leaves reset, so a release near a clock edge
+  costs at most one cycle and is never seen by part of the logic only. Recovery and removal of the logic
+  are timed inside the block from the synchronizer outputs.
+- The spread of assertion over the synchronizers is bounded inside the block to one core period from the
+  pin, which sign-off checks on the layout (slack +4.70 ns on ``rst_n`` and +2.95 ns on ``ring_rst_n`` at
+  slow in R08).
+
+What the chip must meet is functional: a clean, glitch-free level at each pin, and the pin's clock running
+while the reset is released, with the waits after release that "Resets" gives.
+In ``shift`` the tester drives both pins as inputs on their own clocks, and the models carry those arcs. Their
+paths into the other clock's synchronizer, which exist only through the ``test_mode`` bypass, are left out
+like the ``func`` bounds, since the tester holds both resets inactive while the chains shift.
+
 Configuration ring
 ------------------
 
@@ -243,12 +294,12 @@ needs a lockup latch. The chains exist only in the layout netlist, since the RTL
      - Flops each
    * - 0 to 14
      - ``clk``
-     - 889 (chains 0, 2, 4, 6, 8, 10, 12, 14) or 888 (the others)
+     - 889 (chains 0, 2, 4, 5, 7, 9, 10, 12, 14) or 888 (the others)
    * - 15
      - ``ring_clk``
      - 70
 
-The lengths are those of the layout that R06 read back, 13,398 flops in all. In ``shift`` both clocks run at
+The lengths are those of the release 1.1 layout (run R08), 13,399 flops in all. In ``shift`` both clocks run at
 25 MHz with ``scan_en`` and ``test_mode`` held at 1, so a full load of the longest chain takes 889 cycles
 (35.6 us). ``scan_en`` shifts the chains and opens every clock gate, and ``test_mode`` bypasses the reset
 synchronizers. Both are held at 0 in ``func``, where a value on ``scan_out`` is not defined.
@@ -258,11 +309,13 @@ Timing models
 
 Each model is one Liberty cell, ``windward``, written from the final layout with one corner and one mode
 loaded. The input checks are tables against the clock's and the data's transition, and the clock-to-output
-arcs are tables against the clock's transition and the output load, with early and late values. R06 timed
-the block as a black box with each model under its mode's constraints and compared every port with flat
-timing of the final netlist and SPEF in the same constraints. Outside the resets, no port showed more slack
-in the model than in flat timing (by more than 1.5 ps), and none showed more than 33 ps less (the hold of
-``s_axis_tvalid``), against derate shares of 30 to 291 ps.
+arcs are tables against the clock's transition and the output load, with early and late values. The
+read-back times the block as a black box with each model under its mode's constraints and compares every
+port with flat timing of the final netlist and SPEF in the same constraints, with the reset paths that the
+models leave out cut on both sides. In R08 no port differed by more than 9 ps (the hold of
+``ring_in_data[2]`` at slow, against a derate share of 159 ps), the largest difference in the model's favour
+was 5 ps (the setup of ``rst_n`` in ``shift``, derate share 302 ps), and the reset pins had no arc in
+``func``.
 
 What the models leave out or estimate:
 
@@ -270,25 +323,19 @@ What the models leave out or estimate:
 - The block's own port budgets. The model's arcs count from the ``clk`` and ``ring_clk`` pins, and the
   block's clock insertion delay is part of them, while the block's constraints count port delays from the
   mean arrival at its registers.
-- The reset bounds. Flat timing bounds ``rst_n`` and ``ring_rst_n`` without clock latency, and the model
-  turns that into a recovery time against the clock pin, which credits the synchronizer clock's insertion
-  delay: up to 1.03 ns at slow and 0.48 ns at fast in ``func``, and 0.68 ns and 0.23 ns on ``ring_rst_n``
-  in ``shift``, where the bound between the clocks does the same.
+- The reset paths that only a bound without clock latency times (``constraints/windward_models.sdc``). A
+  Liberty check counts from the clock pin and would credit the clock's insertion delay, up to 1.04 ns at
+  slow. "Reset pins" above gives what the chip must meet there.
 - The derate. The input checks carry the block's 5% derate already, and the clock-to-output arcs take the
   chip's cell derate, so the chip must set the same 5%.
 - Exceptions given with ``-through`` or ``-to``. The writer drops them, and in these constraints they bound
   only paths between the clocks inside the block.
 - Power and noise. The models carry timing, pin capacitance and the transition and capacitance limits only.
-- The parasitics, which are one extraction of the router at nominal wire values with the capacitance scaled
-  to the corner. It holds about 2.8% more capacitance than sign-off's, and on the worst internal path the
-  views read 0.07 ns less setup slack than sign-off (R06).
 - The cells' timing comes from the platform's copy of the kit's Liberty (revision 0.1.3), which sign-off
-  reads. The kit's newer revision 0.1.4, which the layout flow closes against, reads about 0.25 ns slower
-  on the worst path.
+  reads. Under revision 0.1.4 the block reads about 0.2 ns slower at slow (see "Cell Liberty revision").
 
 Open items
 ----------
 
-- Under the kit's cell Liberty revision 0.1.4 the slow-corner setup slack of this layout reads -0.053 ns
-  with sign-off's parasitics (R06). Sign-off judges revision 0.1.3, on which the block passes.
-- The reset bounds in the models, described above.
+- The chip's antenna check must honour the LEF's ``ANTENNAMAXAREACAR``, or put diodes at the pins with
+  the least margin (see "Pins"). OpenROAD's ``check_antennas`` was seen to ignore it.

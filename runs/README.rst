@@ -80,3 +80,21 @@ violation count. Each run has its own record.
      - \-
      - \-
      - 1,693,365
+   * - R07
+     - b18a8b9 (RTL), 7261389 (flow)
+     - trials t1 to t4 to the final stage; timing under both cell Liberty revisions
+     - +0.228 (0.1.4), +0.423 (0.1.3), sign-off's parasitics
+     - 0
+     - +0.082 (0.1.4), +0.110 (0.1.3)
+     - \-
+     - 0
+     - 1,683,756
+   * - R08
+     - 694f505, clean checkout
+     - whole sign-off, views read back, timing under both revisions; release 1.1
+     - +0.424 (sign-off), +0.228 (0.1.4)
+     - 0
+     - +0.110
+     - \-
+     - 0 (router), 0 (deck)
+     - 1,683,756

@@ -16,47 +16,51 @@ the unit pipelines are in [doc/units.rst](doc/units.rst), the review table in
 
 ## Targets and results
 
-The RTL is frozen. The figures come from the whole sign-off of run R05, `make signoff` from a clean
-checkout of commit 6dedace, which ended in:
+The figures come from run R08, `make signoff` from a clean checkout of commit 694f505, which ended in:
 
     SIGNOFF PASS windward: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 The project's own checks (scan shift through every chain, the four-state reset check, utilization, clock
-trees, the floorplan check), equivalence and the views passed in the same `make signoff`. A run with the
-release bars (`signoff run --release`) on the same layout ended in the same verdict, and this layout is
-release 1.0 of the block.
+trees, the floorplan check), equivalence, the views and the timing under both cell Liberty revisions passed
+in the same `make signoff`, and `make views-readback` read every view back. A run with the release bars
+(`signoff run --release`) on the same layout also ended in SIGNOFF PASS. This layout is release 1.1 of the
+block.
 
 | Target (specification) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, functional mode, setup at slow, 1.08 V, 125 C | 6.45 ns, 0.19 ns uncertainty, 5% OCV | +0.197 ns slack | R05 sign-off |
-| Hold, functional mode, fast and slow | 0.05 ns uncertainty | +0.108 ns (fast), +0.316 ns (slow) | R05 sign-off |
-| Scan shift mode at 25 MHz | setup and hold | +17.65 ns setup, +0.108 ns hold | R05 sign-off |
-| Ring clock | 25 MHz, asynchronous to `clk` | met, crossings check passed | R05 sign-off |
-| Port budgets (stream 2.9 ns, planes 2.6 ns, ready 3.2 ns, ring 16 ns) | against the mean clock arrival | sdc, constrained and slack checks passed, port skew 0.166 ns | R05 sign-off |
-| Utilization | 62% at freeze | 62.15% routed | R05 sign-off |
-| Outline | 3:1, fixed at freeze, die at most 4,106,000 um2 | core 3461.28 x 1156.68 um (4,003,593 um2), die 3481.44 x 1179.36 um (4,105,871 um2) | R05 sign-off |
-| Size | about 100,000 placed instances | 102,130 instances, `LANES` = 4 | R05 sign-off |
+| Core clock, functional mode, setup at slow, 1.08 V, 125 C | 6.45 ns, 0.19 ns uncertainty, 5% OCV | +0.424 ns slack; +0.228 ns under the kit's cell Liberty 0.1.4 | R08 sign-off; `make timing-revisions` |
+| Hold, functional mode, fast and slow | 0.05 ns uncertainty | +0.110 ns (fast), +0.335 ns (slow); +0.082 and +0.298 ns under 0.1.4 | R08 sign-off; `make timing-revisions` |
+| Scan shift mode at 25 MHz | setup and hold | +17.82 ns setup, +0.110 ns hold | R08 sign-off |
+| Ring clock | 25 MHz, asynchronous to `clk` | met, crossings check passed | R08 sign-off |
+| Port budgets (stream 2.9 ns, planes 2.6 ns, ready 3.2 ns, ring 16 ns) | against the mean clock arrival | sdc, constrained and slack checks passed, port skew 0.093 ns | R08 sign-off |
+| Utilization | 62% at freeze | 61.91% routed | R08 sign-off |
+| Outline | 3:1, fixed at freeze, die at most 4,106,000 um2 | core 3461.28 x 1156.68 um (4,003,593 um2), die 3481.44 x 1179.36 um (4,105,871 um2) | R08 sign-off |
+| Size | about 100,000 placed instances | 100,927 placed cells, `LANES` = 4 | R08 sign-off |
 | Line time on the sustained workload | 280 cycles at eight lanes; the specification's line time scales as 2048/LANES + 24, so 536 cycles at four lanes | 520 cycles (ratio 0.970) | bench run `workload` |
-| Bit-exact against the model | every word | 11 of 11 bench runs, every plane word compared | R05 sign-off |
+| Bit-exact against the model | every word | 11 of 11 bench runs, every plane word compared | R08 sign-off |
 | Hold within 3 cycles of `plane_ready` falling | asserted | held in the `backpressure` runs, stalls of 1 to 20 cycles at every phase | bench |
-| Static IR drop | 3% per rail | 0.08% (0.98 mV, fed at the block's TopMetal1 pins) | R05 sign-off |
-| Routing on Metal1 to Metal5 | no violation | 0 router violations, antennas clean | R05 sign-off |
-| LVS | clean | passed | R05 sign-off |
-| DRC, main rules | clean | 0 markers | R05 sign-off |
-| DRC, the kit's extra rule sets | clean | 0 markers in all six sets (`make signoff-drc-extra`, 148 minutes) | R05, own run |
-| Coverage | 90% of lines and branches | 99.29% and 98.58% | R05 sign-off |
-| Mutants | 85% and 70% | 28 of 30 and 20 of 20; survivors 11 and 30 argued equivalent | R05 sign-off |
-| Equivalence of the last netlist with the RTL | proved | the sign-off proves the final netlist against the synthesized one; `make equiv` proves synthesis against the RTL and the final netlist against synthesis | R05 |
-| Power | reported | 81.1 mW on the workload | R05 sign-off |
-| Hand-off views | read back by another tool | every view read back; reset bounds in the models listed | R06 |
+| Static IR drop | 3% per rail | 0.08% (0.95 mV, fed at the block's TopMetal1 pins) | R08 sign-off |
+| Routing on Metal1 to Metal5 | no violation | 0 router violations, antennas clean | R08 sign-off |
+| LVS | clean | passed | R08 sign-off |
+| DRC, main rules | clean | 0 markers | R08 sign-off |
+| DRC, the kit's extra rule sets | clean | not run on release 1.1 (stopped, see R08); 0 markers in all six sets on release 1.0 | R05, own run |
+| Coverage | 90% of lines and branches | 99.30% and 98.59% | R08 sign-off |
+| Mutants | 85% and 70% | 28 of 30 and 20 of 20; survivors 11 and 30 argued equivalent | R08 sign-off |
+| Equivalence of the last netlist with the RTL | proved | the sign-off proves the final netlist against the synthesized one; `make equiv` proves synthesis against the RTL and the final netlist against synthesis | R08 |
+| Power | reported | 81.7 mW on the workload | R08 sign-off |
+| Hand-off views | read back by another tool | every view read back; SPEF equal to sign-off's; every model port within the derate | R08 |
 
-Closed in this release: the NW.b1 markers (keep-outs now derived from the well rule), the pin order (one
-pin order file, held by the floorplan check), the surviving mutant of the apply on every line start, and
-the views, which are now read back. Open: mutants 11 and 30, which we argue change no output but which
-the sign-off's prover does not decide; the reset bounds, which the timing models turn into recovery times
-that credit the clock's insertion delay; the slow-corner setup under the kit's newer cell Liberty
-(revision 0.1.4), which reads -0.053 ns where the sign-off's revision 0.1.3 reads +0.197 ns; and the `rtl`
-check, which rests 998 compare points on random cycles rather than a proof.
+Changed since release 1.0: the dividers' start has a register of its own (`divide_start_q`), which took
+the divider paths off the top of the setup list; the flow times its routed stages with sign-off's extraction
+and repairs setup to a 0.15 ns margin, so the layout meets 155 MHz under both cell Liberty revisions
+(`make timing-revisions`, run R07); the timing models leave out the reset paths that only a bound without
+clock latency times, so no model arc is optimistic beyond the derate; the views' SPEF comes from sign-off's
+extraction; the read-back also checks the LEF's antenna figures; an assertion holds the coverage sets' cell
+indices in range; and every synthesis and layout warning is listed with its disposition in
+[tools/warnings.rst](tools/warnings.rst). Open: mutants 11 and 30, which we argue change no output but which
+the sign-off's prover does not decide; the `rtl` check, which rests 984 of 42,655 compare points on random
+cycles rather than a proof; the kit's extra DRC rule sets, which were not run to the end on this layout;
+and the chip's antenna check at the pins with the least margin (see the integration notes).
 
 ## Building and testing
 
@@ -72,6 +76,7 @@ the placed DEF, the floorplan check and its bad case, the project's own checks a
 | `make flow` | Floorplan, placement, clock trees, routing, ECO and final stage into `build/flow` |
 | `make views` | GDS, LEF, Liberty of each mode at slow and fast, netlist, SPEF, SDC by mode, pin order and sign-off excerpt into `build/views` |
 | `make views-readback` | Reads every view back with another tool |
+| `make timing-revisions` | Times the final layout under the platform's and the kit's cell Liberty with sign-off's parasitics |
 | `make equiv` | Equivalence of the last netlist of the flow with the RTL |
 | `make checks` | The project's own checks: reset X, scan shift, utilization, clock trees |
 | `make check-floorplan` | The floorplan check on the placed DEF: outline, macros, well keep-outs, pin order, scan |
