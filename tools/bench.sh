@@ -4,22 +4,25 @@ set -uo pipefail
 
 out=$1
 mkdir -p "$out"
+design=${DESIGN:-design.json}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 
 # SOURCES
+# The level's defines, such as the lane count of the derivative, open the file list.
 {
+    python3 -c 'import json, sys; print("\n".join("+define+" + d for d in json.load(open(sys.argv[1])).get("defines") or []))' "$design"
     echo "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v"
     echo "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
     echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
     echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
     echo "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v"
-    python3 -c 'import json; d = json.load(open("design.json")); print("\n".join(d["files"] + d["bench"]["files"]))'
+    python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print("\n".join(d["files"] + d["bench"]["files"]))' "$design"
 } > "$out/files.f" || exit 1
-top=$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])') || exit 1
-period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])') || exit 1
-mapfile -t runs < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' "$design") || exit 1
+period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design") || exit 1
+mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design")
 if [ "${#runs[@]}" -eq 0 ]; then
-    echo "design.json lists no bench runs"
+    echo "$design lists no bench runs"
     exit 1
 fi
 
@@ -28,7 +31,7 @@ fi
 passed=0
 failed=0
 for plusargs in "${runs[@]}"; do
-    name=$(echo "$plusargs" | tr -d '+' | tr ' ' ',')
+    name=$(echo "$plusargs" | tr -d '+' | tr ' /' ',_')
     log="$out/$name.log"
     # The plusargs of a run are split into words here, unquoted.
     poppy sim -f "$out/files.f" --top "$top" --seed 1 -nospecify --threads 4 --build-threads 4 --cache "$out/cache" \

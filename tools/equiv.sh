@@ -18,7 +18,10 @@ rm -rf "$work/in" "$work/out"
 mkdir -p "$work/in" "$work/out"
 lib_flags=()
 for lib in "${libs[@]}"; do lib_flags+=(--lib "$lib"); done
-gatesyn ref --top windward "${lib_flags[@]}" --remove-port scan_out --threads 4 \
+# RTL_DEFINES holds the level's defines, NAME=VALUE each.
+define_flags=()
+for define in ${RTL_DEFINES:-}; do define_flags+=(-D "$define"); done
+gatesyn ref --top windward "${lib_flags[@]}" "${define_flags[@]}" --remove-port scan_out --threads 4 \
     --findings "$work/out/findings.txt" -o "$work/in/reference.v" "$@"
 python3 "$(dirname "$0")/drop_output.py" scan_out "$netlist" "$work/in/netlist.v"
 

@@ -28,7 +28,14 @@ set_reset_inputs {rst_n ring_rst_n}
 
 # DESIGN
 set_thread_count 4
-read_rtl -top windward {*}$sources
+# RTL_DEFINES holds the level's defines, NAME=VALUE each, such as the lane count of the derivative.
+set defines {}
+if {[info exists ::env(RTL_DEFINES)]} {
+    foreach define $::env(RTL_DEFINES) {
+        lappend defines -define $define
+    }
+}
+read_rtl -top windward {*}$defines {*}$sources
 link_design windward
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 read_sdc -read_dir /opt/signoff $sdc
