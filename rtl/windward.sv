@@ -1,6 +1,10 @@
 // Windward-RDP exposure datapath: units, memories and port muxes.
+`ifndef WINDWARD_LANES
+`define WINDWARD_LANES 4
+`endif
+
 module windward #(
-  parameter int LANES = 4
+  parameter int LANES = `WINDWARD_LANES
 ) (
   input  logic        clk,
   input  logic        rst_n,
