@@ -4,6 +4,7 @@
 include tools/flow_options.mk
 
 FLOW_BUILD ?= build/flow
+FLOW_LEVEL_DIR ?= flow/windward
 FLOW_THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
@@ -14,29 +15,37 @@ FLOW_PYTHON ?= python3
 FLOW_KLAYOUT ?= klayout
 FLOW_VIEWER ?= openroad -exit -no_init
 
-FLOW_COMMON = flow/lib/stage.tcl flow/windward/settings.tcl flow/windward/setup.tcl $(FLOW_SDC_FILES)
+# Each level has its own settings, setup, floorplan, clock and ECO files in FLOW_LEVEL_DIR, and the other stages
+# come from the shared library in flow/lib.
+FLOW_COMMON = flow/lib/stage.tcl flow/lib/setup.tcl $(FLOW_LEVEL_DIR)/settings.tcl $(FLOW_LEVEL_DIR)/setup.tcl \
+    $(FLOW_SDC_FILES)
 FLOW_STAGES = floorplan place cts route eco final
 FLOW_PREVIOUS_place = floorplan
 FLOW_PREVIOUS_cts = place
 FLOW_PREVIOUS_route = cts
 FLOW_PREVIOUS_eco = route
 FLOW_PREVIOUS_final = eco
-FLOW_SCRIPTS_floorplan = flow/windward/pin_order.txt flow/windward/floorplan.tcl flow/windward/pdn.tcl flow/windward/scan.tcl
-FLOW_SCRIPTS_place = flow/windward/place.tcl flow/windward/scan.tcl
-FLOW_SCRIPTS_cts = flow/windward/clock.tcl
-FLOW_SCRIPTS_route = flow/windward/route.tcl
-FLOW_SCRIPTS_final = flow/windward/finish.tcl
-FLOW_SCRIPTS_eco = flow/windward/eco.tcl
+FLOW_SCRIPTS_floorplan = $(FLOW_LEVEL_DIR)/pin_order.txt $(FLOW_LEVEL_DIR)/floorplan.tcl flow/lib/floorplan.tcl \
+    flow/lib/pdn.tcl flow/lib/scan.tcl
+FLOW_SCRIPTS_place = flow/lib/place.tcl flow/lib/scan.tcl
+FLOW_SCRIPTS_cts = $(FLOW_LEVEL_DIR)/clock.tcl flow/lib/clock.tcl
+FLOW_SCRIPTS_route = flow/lib/route.tcl
+FLOW_SCRIPTS_final = flow/lib/finish.tcl
+FLOW_SCRIPTS_eco = $(FLOW_LEVEL_DIR)/eco.tcl
 FLOW_INPUT_floorplan = $(FLOW_SYNTH_NETLIST)
 FLOW_TREE_BUILT = route final eco
-FLOW_SCRIPT_cts = flow/windward/clock.tcl
-FLOW_SCRIPT_final = flow/windward/finish.tcl
+FLOW_SCRIPT_floorplan = $(FLOW_LEVEL_DIR)/floorplan.tcl
+FLOW_SCRIPT_place = flow/lib/place.tcl
+FLOW_SCRIPT_cts = $(FLOW_LEVEL_DIR)/clock.tcl
+FLOW_SCRIPT_route = flow/lib/route.tcl
+FLOW_SCRIPT_eco = $(FLOW_LEVEL_DIR)/eco.tcl
+FLOW_SCRIPT_final = flow/lib/finish.tcl
 
 flow_database = $(FLOW_BUILD)/$(1)/windward.odb
 flow_input = $(if $(FLOW_PREVIOUS_$(1)),$(call flow_database,$(FLOW_PREVIOUS_$(1))),$(FLOW_INPUT_$(1)))
-flow_script = $(or $(FLOW_SCRIPT_$(1)),flow/windward/$(1).tcl)
+flow_script = $(FLOW_SCRIPT_$(1))
 FLOW_OPTIONS_cts = $(PNR_CTS_OPTIONS)
-flow_environment = FLOW_STAGE_DIR=$(FLOW_BUILD)/$(1) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(FLOW_THREADS) \
+flow_environment = FLOW_LEVEL_DIR=$(FLOW_LEVEL_DIR) FLOW_STAGE_DIR=$(FLOW_BUILD)/$(1) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(FLOW_THREADS) \
     $(if $(FLOW_PREVIOUS_$(1)),FLOW_INPUT_DB=$(call flow_input,$(1)),FLOW_NETLIST=$(FLOW_INPUT_$(1))) \
     $(if $(filter $(1),$(FLOW_TREE_BUILT)),FLOW_CLOCK_TREE_BUILT=1) \
     $(if $(filter cts,$(1)),PNR_CTS_OPTIONS="$(PNR_CTS_OPTIONS)")
@@ -67,12 +76,12 @@ $(foreach stage,$(FLOW_STAGES),$(eval $(call flow_stage,$(stage))))
 
 # FINAL VIEWS
 # The router's DEF is merged with the cells' and macros' GDS, and a picture of the layout is drawn from the DEF.
-$(FLOW_BUILD)/final/windward.gds: $(FLOW_BUILD)/final/windward.def flow/windward/merge_gds.py
-	$(FLOW_KLAYOUT) -zz -rd layout_def=$< -rd layout_gds=$@ -r flow/windward/merge_gds.py 2>&1 | tee $(FLOW_BUILD)/final/merge_gds.log
+$(FLOW_BUILD)/final/windward.gds: $(FLOW_BUILD)/final/windward.def flow/lib/merge_gds.py
+	$(FLOW_KLAYOUT) -zz -rd layout_def=$< -rd layout_gds=$@ -r flow/lib/merge_gds.py 2>&1 | tee $(FLOW_BUILD)/final/merge_gds.log
 	test -s $@
 
-$(FLOW_BUILD)/final/windward.png: $(FLOW_BUILD)/final/windward.def flow/windward/picture.tcl
-	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=$@ $(FLOW_VIEWER) flow/windward/picture.tcl 2>&1 \
+$(FLOW_BUILD)/final/windward.png: $(FLOW_BUILD)/final/windward.def flow/lib/picture.tcl $(FLOW_LEVEL_DIR)/settings.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_LEVEL_DIR=$(FLOW_LEVEL_DIR) FLOW_DEF=$< FLOW_IMAGE=$@ $(FLOW_VIEWER) flow/lib/picture.tcl 2>&1 \
 	    | tee $(FLOW_BUILD)/final/picture.log
 	test -s $@
 
@@ -86,14 +95,15 @@ flow: final
 # FLOW_VIEW_DIR then a work folder beside it. Each timing model comes from a session with one corner and one mode,
 # under constraints without driving cells, which the model would otherwise count into every arc. The parasitics come
 # from OpenROAD on the final DEF, as sign-off's do, and each mode's constraints are written from a session of their own.
-FLOW_VIEWS ?= build/views
+FLOW_VIEWS ?= $(dir $(FLOW_BUILD))views
 FLOW_VIEW_FINAL ?= $(FLOW_BUILD)/final
 FLOW_VIEW_DIR ?= $(FLOW_BUILD)/views
 FLOW_VIEW_CORNERS = slow fast
 FLOW_VIEW_MODES = func shift
 FLOW_VIEW_SDC = $(FLOW_VIEW_DIR)/model_sdc
-FLOW_VIEW_SCRIPTS = flow/lib/stage.tcl flow/windward/settings.tcl flow/windward/setup.tcl flow/windward/views.tcl
-FLOW_PIN_ORDER = flow/windward/pin_order.txt
+FLOW_VIEW_SCRIPTS = flow/lib/stage.tcl flow/lib/setup.tcl $(FLOW_LEVEL_DIR)/settings.tcl $(FLOW_LEVEL_DIR)/setup.tcl \
+    flow/lib/views.tcl
+FLOW_PIN_ORDER = $(FLOW_LEVEL_DIR)/pin_order.txt
 FLOW_SIGNOFF_REPORT ?= build/signoff/windward/report.json
 FLOW_VIEW_SPEF = $(foreach corner,$(FLOW_VIEW_CORNERS),$(FLOW_VIEWS)/windward_$(corner).spef)
 FLOW_VIEW_LIB = $(foreach mode,$(FLOW_VIEW_MODES),$(foreach corner,$(FLOW_VIEW_CORNERS),\
@@ -101,7 +111,7 @@ FLOW_VIEW_LIB = $(foreach mode,$(FLOW_VIEW_MODES),$(foreach corner,$(FLOW_VIEW_C
 FLOW_VIEW_SDC_FILES = $(foreach mode,$(FLOW_VIEW_MODES),$(FLOW_VIEWS)/windward_$(mode).sdc)
 FLOW_VIEW_FILES = $(FLOW_VIEWS)/windward.gds $(FLOW_VIEWS)/windward.v $(FLOW_VIEWS)/windward.lef $(FLOW_VIEW_SPEF) \
     $(FLOW_VIEW_LIB) $(FLOW_VIEW_SDC_FILES) $(FLOW_VIEWS)/windward_pins.txt
-flow_view_environment = FLOW_STAGE_DIR=$(FLOW_VIEW_DIR) FLOW_VIEWS=$(FLOW_VIEWS) FLOW_THREADS=$(FLOW_THREADS) \
+flow_view_environment = FLOW_LEVEL_DIR=$(FLOW_LEVEL_DIR) FLOW_STAGE_DIR=$(FLOW_VIEW_DIR) FLOW_VIEWS=$(FLOW_VIEWS) FLOW_THREADS=$(FLOW_THREADS) \
     FLOW_INPUT_DB=$(FLOW_VIEW_FINAL)/windward.odb FLOW_CLOCK_TREE_BUILT=1
 FLOW_EXTRACTOR ?= openroad -exit -no_init
 FLOW_EXTRACTOR_VERSION := $(shell $(firstword $(FLOW_EXTRACTOR)) -version 2>/dev/null)
@@ -116,7 +126,7 @@ $(FLOW_VIEW_SDC)/%.sdc: constraints/%.sdc
 $(FLOW_VIEWS)/windward.lef: $(FLOW_VIEW_DIR)/inputs.sum
 	@mkdir -p $(FLOW_VIEWS)
 	rm -f $@
-	$(flow_view_environment) FLOW_VIEW_STEP=layout $(PNR) flow/windward/views.tcl 2>&1 | tee $(FLOW_VIEW_DIR)/layout.log
+	$(flow_view_environment) FLOW_VIEW_STEP=layout $(PNR) flow/lib/views.tcl 2>&1 | tee $(FLOW_VIEW_DIR)/layout.log
 	@test -s $@ || { echo "views: $@ was not written" >&2; exit 1; }
 
 $(FLOW_VIEW_DIR)/parasitics.sum: $(FLOW_VIEW_FINAL)/windward.def FORCE
@@ -125,8 +135,8 @@ $(FLOW_VIEW_DIR)/parasitics.sum: $(FLOW_VIEW_FINAL)/windward.def FORCE
 $(FLOW_VIEW_SPEF) &: $(FLOW_VIEW_DIR)/parasitics.sum
 	@mkdir -p $(FLOW_VIEWS)
 	rm -f $(FLOW_VIEW_SPEF)
-	FLOW_STAGE_DIR=$(FLOW_VIEW_DIR) FLOW_VIEWS=$(FLOW_VIEWS) FLOW_THREADS=$(FLOW_THREADS) FLOW_VIEW_STEP=parasitics \
-	    FLOW_VIEW_DEF=$(FLOW_VIEW_FINAL)/windward.def $(FLOW_EXTRACTOR) flow/windward/views.tcl 2>&1 \
+	FLOW_LEVEL_DIR=$(FLOW_LEVEL_DIR) FLOW_STAGE_DIR=$(FLOW_VIEW_DIR) FLOW_VIEWS=$(FLOW_VIEWS) FLOW_THREADS=$(FLOW_THREADS) \
+	    FLOW_VIEW_STEP=parasitics FLOW_VIEW_DEF=$(FLOW_VIEW_FINAL)/windward.def $(FLOW_EXTRACTOR) flow/lib/views.tcl 2>&1 \
 	    | tee $(FLOW_VIEW_DIR)/parasitics.log
 	@for view in $(FLOW_VIEW_SPEF); do \
 	    test -s $$view || { echo "views: $$view was not written" >&2; exit 1; }; done
@@ -135,7 +145,7 @@ define flow_view_model
 $(FLOW_VIEWS)/windward_$(1)_$(2).lib: $(FLOW_VIEWS)/windward_$(2).spef $(FLOW_VIEW_SDC)/windward_$(1).sdc \
     $(FLOW_VIEW_SDC)/windward_common.sdc constraints/windward_models.sdc
 	$(flow_view_environment) FLOW_VIEW_STEP=model FLOW_VIEW_MODE=$(1) FLOW_CORNER=$(2) \
-	    FLOW_SDC=$(FLOW_VIEW_SDC)/windward_$(1).sdc $(PNR) flow/windward/views.tcl 2>&1 \
+	    FLOW_SDC=$(FLOW_VIEW_SDC)/windward_$(1).sdc $(PNR) flow/lib/views.tcl 2>&1 \
 	    | tee $(FLOW_VIEW_DIR)/model_$(1)_$(2).log
 	@test -s $$@ || { echo "views: $$@ was not written" >&2; exit 1; }
 endef
@@ -143,7 +153,7 @@ endef
 define flow_view_constraints
 $(FLOW_VIEWS)/windward_$(1).sdc: $(FLOW_VIEW_SPEF) constraints/windward_$(1).sdc constraints/windward_common.sdc
 	$(flow_view_environment) FLOW_VIEW_STEP=constraints FLOW_VIEW_MODE=$(1) FLOW_SDC=constraints/windward_$(1).sdc \
-	    $(PNR) flow/windward/views.tcl 2>&1 | tee $(FLOW_VIEW_DIR)/constraints_$(1).log
+	    $(PNR) flow/lib/views.tcl 2>&1 | tee $(FLOW_VIEW_DIR)/constraints_$(1).log
 	@test -s $$@ || { echo "views: $$@ was not written" >&2; exit 1; }
 endef
 
@@ -212,34 +222,46 @@ views-readback-bad: $(FLOW_VIEW_FILES)
 	    --signoff-spef-dir $(FLOW_READBACK_DIR)_bad/parasitics > $(FLOW_READBACK_DIR)_bad/parasitics.log 2>&1
 	grep -E "^FAIL spef slow: header .* not this corner's scale" $(FLOW_READBACK_DIR)_bad/parasitics.log
 
+# Worst path of each class that the lane count stretches, on any stage, for example
+# make paths FLOW_PATHS_STAGE=place
+FLOW_PATHS_STAGE ?= place
+.PHONY: paths
+paths: $(FLOW_BUILD)/$(FLOW_PATHS_STAGE)/windward.odb
+	FLOW_LEVEL_DIR=$(FLOW_LEVEL_DIR) FLOW_STAGE_DIR=$(FLOW_BUILD)/$(FLOW_PATHS_STAGE) FLOW_SDC=$(FLOW_SDC) \
+	    FLOW_THREADS=$(FLOW_THREADS) FLOW_INPUT_DB=$< \
+	    $(if $(filter $(FLOW_PATHS_STAGE),$(FLOW_TREE_BUILT)),FLOW_CLOCK_TREE_BUILT=1) \
+	    $(PNR) flow/lib/paths.tcl 2>&1 | tee $(FLOW_BUILD)/$(FLOW_PATHS_STAGE)/paths.log
+	test -s $(FLOW_BUILD)/$(FLOW_PATHS_STAGE)/paths.rpt
+
 # Picture of any stage, for example make flow-picture FLOW_PICTURE_STAGE=floorplan
 FLOW_PICTURE_STAGE ?= place
 flow-picture: $(FLOW_BUILD)/$(FLOW_PICTURE_STAGE)/windward.def
-	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_IMAGE=$(FLOW_BUILD)/$(FLOW_PICTURE_STAGE)/windward.png \
-	    $(FLOW_VIEWER) flow/windward/picture.tcl 2>&1 | tee $(FLOW_BUILD)/$(FLOW_PICTURE_STAGE)/picture.log
+	QT_QPA_PLATFORM=offscreen FLOW_LEVEL_DIR=$(FLOW_LEVEL_DIR) FLOW_DEF=$< \
+	    FLOW_IMAGE=$(FLOW_BUILD)/$(FLOW_PICTURE_STAGE)/windward.png $(FLOW_VIEWER) flow/lib/picture.tcl 2>&1 | tee $(FLOW_BUILD)/$(FLOW_PICTURE_STAGE)/picture.log
 
 # FLOORPLAN CHECK
 FLOORPLAN_CHECK_DEF ?= $(FLOW_BUILD)/place/windward.def
 check-floorplan: $(FLOORPLAN_CHECK_DEF)
-	$(FLOW_PYTHON) scripts/check_floorplan.py --def $< --settings flow/windward/settings.tcl
+	$(FLOW_PYTHON) scripts/check_floorplan.py --def $< --settings $(FLOW_LEVEL_DIR)/settings.tcl
 
 # The check must fail on a layout that breaks the floorplan, generated from the placed DEF, and on settings whose
 # macro halo is under the well rule's keep-out. Each break must be named.
 FLOORPLAN_BAD = $(FLOW_BUILD)/floorplan_bad
 FLOORPLAN_BAD_MESSAGES = 'u_strip_mem2 in the south row is R0' 'plane_data\[0\] .* is not in the south window' \
     'u_edge_mem0.read_data_q.* lies in the keep-out' 's_axis_tdata\[1\] is not east of' 'ring_clk is on Metal2' \
-    'leaves 1.7[0-9]* um of PWell to the NWell of u_grid_mem'
+    'leaves 1.7[0-9]* um of PWell to the NWell of u_grid_mem' 'u_strip_mem3 is -?[0-9.]* um from its west neighbour' \
+    'clk at .* is not in the south window' $(FLOORPLAN_BAD_LEVEL_MESSAGES)
 check-floorplan-bad: $(FLOORPLAN_CHECK_DEF)
 	mkdir -p $(FLOORPLAN_BAD)
 	$(FLOW_PYTHON) tests/cases/floorplan_bad/make_bad_def.py $< $(FLOORPLAN_BAD)/windward.def
 	! $(FLOW_PYTHON) scripts/check_floorplan.py --def $(FLOORPLAN_BAD)/windward.def \
-	    --settings flow/windward/settings.tcl > $(FLOORPLAN_BAD)/layout.log 2>&1
+	    --settings $(FLOW_LEVEL_DIR)/settings.tcl > $(FLOORPLAN_BAD)/layout.log 2>&1
 	tail -n 12 $(FLOORPLAN_BAD)/layout.log
 	for message in $(FLOORPLAN_BAD_MESSAGES); do grep -q -E "FAIL .*$$message" $(FLOORPLAN_BAD)/layout.log || \
 	    { echo "check-floorplan-bad: no failure matches '$$message'" >&2; exit 1; }; done
-	sed 's/^set macro_halo_y .*/set macro_halo_y 2.0/' flow/windward/settings.tcl > $(FLOORPLAN_BAD)/settings.tcl
-	! cmp -s flow/windward/settings.tcl $(FLOORPLAN_BAD)/settings.tcl
-	cp flow/windward/pin_order.txt $(FLOORPLAN_BAD)/pin_order.txt
+	sed 's/^set macro_halo_y .*/set macro_halo_y 2.0/' $(FLOW_LEVEL_DIR)/settings.tcl > $(FLOORPLAN_BAD)/settings.tcl
+	! cmp -s $(FLOW_LEVEL_DIR)/settings.tcl $(FLOORPLAN_BAD)/settings.tcl
+	cp $(FLOW_LEVEL_DIR)/pin_order.txt $(FLOORPLAN_BAD)/pin_order.txt
 	! $(FLOW_PYTHON) scripts/check_floorplan.py --def $< --settings $(FLOORPLAN_BAD)/settings.tcl \
 	    > $(FLOORPLAN_BAD)/settings.log 2>&1
 	grep -E 'FAIL wells: macro_halo_y 2.0 um is under' $(FLOORPLAN_BAD)/settings.log
@@ -250,14 +272,15 @@ check-floorplan-bad: $(FLOORPLAN_CHECK_DEF)
 # The final layout is timed under both, in each mode and corner, with sign-off's own parasitics: a sign-off run of
 # the parasitics check alone extracts them from the final layout. Any negative slack fails the target.
 TIMING_DIR ?= $(FLOW_BUILD)/timing
-TIMING_PARASITICS ?= build/signoff/timing_parasitics
+TIMING_PARASITICS ?= build/signoff/windward_timing_parasitics
 TIMING_CONFIG ?= signoff/windward.toml
 TIMING_MODES = func shift
 TIMING_CORNERS = slow fast
 TIMING_REVISIONS = kit platform
 TIMING_SIGNOFF_CORNER_slow = slow_1p08V_125C
 TIMING_SIGNOFF_CORNER_fast = fast_1p32V_m40C
-TIMING_SCRIPTS = flow/lib/stage.tcl flow/windward/settings.tcl flow/windward/setup.tcl flow/windward/timing.tcl
+TIMING_SCRIPTS = flow/lib/stage.tcl flow/lib/setup.tcl $(FLOW_LEVEL_DIR)/settings.tcl $(FLOW_LEVEL_DIR)/setup.tcl \
+    flow/lib/timing.tcl
 
 # Sign-off refuses an out folder that holds files of its own, so the stamps stand beside it.
 $(TIMING_PARASITICS).sum: $(FLOW_FINAL_DEF) FORCE
@@ -272,10 +295,10 @@ define timing_session
 $(TIMING_DIR)/$(1)_$(2)_$(3).rpt: $(TIMING_PARASITICS).passed $(FLOW_BUILD)/final/windward.odb $(TIMING_SCRIPTS) \
     constraints/windward_$(1).sdc constraints/windward_common.sdc
 	@mkdir -p $(TIMING_DIR)
-	FLOW_STAGE_DIR=$(TIMING_DIR) FLOW_THREADS=1 FLOW_INPUT_DB=$(FLOW_BUILD)/final/windward.odb FLOW_CLOCK_TREE_BUILT=1 \
+	FLOW_LEVEL_DIR=$(FLOW_LEVEL_DIR) FLOW_STAGE_DIR=$(TIMING_DIR) FLOW_THREADS=1 FLOW_INPUT_DB=$(FLOW_BUILD)/final/windward.odb FLOW_CLOCK_TREE_BUILT=1 \
 	    FLOW_CORNER=$(2) FLOW_MODE=$(1) FLOW_LIBERTY=$(3) FLOW_SDC=constraints/windward_$(1).sdc \
 	    FLOW_SPEF=$(TIMING_PARASITICS)/parasitics/$(TIMING_SIGNOFF_CORNER_$(2)).spef \
-	    $(PNR) flow/windward/timing.tcl > $(TIMING_DIR)/$(1)_$(2)_$(3).log 2>&1 || { tail -n 20 $(TIMING_DIR)/$(1)_$(2)_$(3).log; exit 1; }
+	    $(PNR) flow/lib/timing.tcl > $(TIMING_DIR)/$(1)_$(2)_$(3).log 2>&1 || { tail -n 20 $(TIMING_DIR)/$(1)_$(2)_$(3).log; exit 1; }
 	@test -s $$@ || { echo "timing: $$@ was not written" >&2; exit 1; }
 endef
 
@@ -294,5 +317,5 @@ timing-revisions: $(TIMING_REPORTS)
 # value given on its command line to every stage, so that make views FLOW_VIEWS=... rebuilt the layout as a view.
 # This stands after every assignment, because unexport defines a variable that is not set yet, and ?= then leaves
 # it empty.
-unexport FLOW_CLOCK_TREE_BUILT FLOW_CORNER FLOW_DEF FLOW_IMAGE FLOW_INPUT_DB FLOW_LIBERTY FLOW_MODE FLOW_NETLIST \
+unexport FLOW_CLOCK_TREE_BUILT FLOW_CORNER FLOW_DEF FLOW_IMAGE FLOW_INPUT_DB FLOW_LEVEL_DIR FLOW_LIBERTY FLOW_MODE FLOW_NETLIST \
     FLOW_SDC FLOW_SPEF FLOW_STAGE_DIR FLOW_THREADS FLOW_VIEWS FLOW_VIEW_DEF FLOW_VIEW_MODE FLOW_VIEW_STEP PNR_CTS_OPTIONS

@@ -216,9 +216,21 @@ def check_macros(check, layout, masters, settings, core):
                              f"macros: {item} is {(box[0] - previous_right) / dbu:.2f} um from its west neighbour, "
                              f"less than the {gap / dbu:g} um gap, or out of order")
             previous_right = box[2]
+    # Macros anchored east stand flush with the core's east edge, one gap apart.
+    anchors = tcl_dict(settings.get("macro_anchor", ""))
+    site = round(float(settings["site_width"]) * dbu)
+    for row_name, (row, _) in rows.items():
+        edge = core[2]
+        for item in reversed([item for item in row if anchors.get(item) == "east"]):
+            if item not in boxes:
+                continue
+            check.expect(edge - site < boxes[item][2] <= edge,
+                         f"macros: {item} is not flush with the east edge of the core, or its east neighbour, in the "
+                         f"{row_name} row")
+            edge = boxes[item][0] - gap
     band = settings["band_macro"]
-    found = find_macro(layout, sram_masters, band)
-    if check.expect(len(found) == 1, f"macros: {band} holds {len(found)} SRAM macros"):
+    found = find_macro(layout, sram_masters, band) if band else []
+    if band and check.expect(len(found) == 1, f"macros: {band} holds {len(found)} SRAM macros"):
         component = layout["components"][found[0]]
         box = box_of(layout, masters, component)
         boxes[band] = box
@@ -317,8 +329,16 @@ def check_pins(check, layout, settings, boxes):
     core_left = round(float(settings["core_margin_x"]) * dbu)
     core_right = die[2] - core_left
 
+    anchors = tcl_dict(settings.get("macro_anchor", ""))
+    site = float(settings["site_width"])
+
     def window(row):
-        index = row.index(next(item for item in row if item.endswith("_window")))
+        name = next(item for item in row if item.endswith("_window"))
+        if anchors.get(name) == "centre":
+            centre = round((core_left + core_right) / 2 / dbu / site) * site
+            half = float(settings["pin_window_width"]) / 2
+            return round((centre - half) * dbu), round((centre + half) * dbu)
+        index = row.index(name)
         west = boxes[row[index - 1]][2] if index > 0 else core_left
         east = boxes[row[index + 1]][0] if index + 1 < len(row) else core_right
         return west, east

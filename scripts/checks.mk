@@ -1,6 +1,6 @@
 include tools/checks.mk
 
-CHECKS_BUILD ?= build/checks
+CHECKS_BUILD ?= $(BUILD)/checks
 FLOW_BUILD ?= build/flow
 SYNTH_DIR ?= build/synth
 CHECK_PYTHON ?= python3
@@ -12,7 +12,8 @@ CHECK_MODELS = $(CHECK_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(CHECK_KIT)/sg1
 CHECK_LEFS = $(CHECK_KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(CHECK_KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
     $(CHECK_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
     $(CHECK_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef
-CHECK_RTL_FILES = $(shell $(CHECK_PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CHECK_RTL_FILES = $(shell $(CHECK_PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
+CHECK_DEFINES = $(addprefix +define+,$(RTL_DEFINES))
 
 # check_sim FILES,TOP,WORK,PLUSARGS
 check_sim = $(subst {files},$(1),$(subst {top},$(2),$(subst {work},$(3),$(subst {plusargs},$(4),$(CHECK_SIM)))))
@@ -40,7 +41,7 @@ RESET_X_NETLIST ?= $(SYNTH_DIR)/windward.v
 
 check-reset-x:
 	@mkdir -p $(CHECKS_BUILD)/reset_x_rtl
-	printf '%s\n' $(CHECK_MODELS) $(CHECK_RTL_FILES) $(RESET_X_BENCH) > $(CHECKS_BUILD)/reset_x_rtl/files.f
+	printf '%s\n' $(CHECK_DEFINES) $(CHECK_MODELS) $(CHECK_RTL_FILES) $(RESET_X_BENCH) > $(CHECKS_BUILD)/reset_x_rtl/files.f
 	$(call check_sim,$(CHECKS_BUILD)/reset_x_rtl/files.f,reset_x_tb,$(CHECKS_BUILD)/reset_x_rtl,$(RESET_X_PLUSARGS)) \
 	    2>&1 | tee $(CHECKS_BUILD)/reset_x_rtl/simulation.log
 	grep -q '^XCHECK PASS' $(CHECKS_BUILD)/reset_x_rtl/simulation.log
@@ -57,7 +58,7 @@ check-reset-x-bad:
 	@mkdir -p $(CHECKS_BUILD)/reset_x_bad
 	sed '/reading_q <= 1.b0;/d' rtl/plane_out.sv > $(CHECKS_BUILD)/reset_x_bad/plane_out.sv
 	! cmp -s rtl/plane_out.sv $(CHECKS_BUILD)/reset_x_bad/plane_out.sv
-	printf '%s\n' $(CHECK_MODELS) $(subst rtl/plane_out.sv,$(CHECKS_BUILD)/reset_x_bad/plane_out.sv,$(CHECK_RTL_FILES)) \
+	printf '%s\n' $(CHECK_DEFINES) $(CHECK_MODELS) $(subst rtl/plane_out.sv,$(CHECKS_BUILD)/reset_x_bad/plane_out.sv,$(CHECK_RTL_FILES)) \
 	    $(RESET_X_BENCH) > $(CHECKS_BUILD)/reset_x_bad/files.f
 	$(call expect_failure,$(CHECKS_BUILD)/reset_x_bad/simulation.log,^XCHECK FAIL,\
 	    $(call check_sim,$(CHECKS_BUILD)/reset_x_bad/files.f,reset_x_tb,$(CHECKS_BUILD)/reset_x_bad,$(RESET_X_PLUSARGS)))

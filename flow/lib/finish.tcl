@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] setup.tcl]
+source $::env(FLOW_LEVEL_DIR)/setup.tcl
 
 # CHECKS
 check_placement -verbose

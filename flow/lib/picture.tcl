@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] settings.tcl]
+source $::env(FLOW_LEVEL_DIR)/settings.tcl
 
 foreach lef $lef_files {
     read_lef $lef

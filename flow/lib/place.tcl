@@ -1,5 +1,5 @@
-source [file join [file dirname [info script]] setup.tcl]
-source $flow_root/windward/scan.tcl
+source $::env(FLOW_LEVEL_DIR)/setup.tcl
+source $flow_root/lib/scan.tcl
 
 # FIRST PLACEMENT
 global_placement -density $place_density -random_seed $place_seed

@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] setup.tcl]
+source $::env(FLOW_LEVEL_DIR)/setup.tcl
 
 # GLOBAL ROUTE
 global_route -congestion_iterations 100 -congestion_report_file [stage_dir]/congestion.rpt

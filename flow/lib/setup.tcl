@@ -1,5 +1,3 @@
-set flow_root [file dirname [file dirname [file normalize [info script]]]]
-source $flow_root/windward/settings.tcl
 source $flow_root/lib/stage.tcl
 
 # The make variable FLOW_THREADS wins over the thread count on the tool's command line.

@@ -1,4 +1,4 @@
-source [file join [file dirname [info script]] setup.tcl]
+source $::env(FLOW_LEVEL_DIR)/setup.tcl
 
 # One mode and one corner a session, on the final database with sign-off's parasitics, as sign-off times it. The
 # Liberty revision comes from FLOW_LIBERTY, so the same layout can be timed under the kit's and the platform's cells.

@@ -9,7 +9,7 @@ set step $::env(FLOW_VIEW_STEP)
 # engines matched sign-off's values net by net.
 if {$step eq "parasitics"} {
     set flow_root [file dirname [file dirname [file normalize [info script]]]]
-    source $flow_root/windward/settings.tcl
+    source $::env(FLOW_LEVEL_DIR)/settings.tcl
     source $flow_root/lib/stage.tcl
     set_thread_count $::env(FLOW_THREADS)
 
@@ -45,7 +45,7 @@ if {$step eq "parasitics"} {
     exit
 }
 
-source [file join [file dirname [info script]] setup.tcl]
+source $::env(FLOW_LEVEL_DIR)/setup.tcl
 
 # ABSTRACT
 # Every layer that carries metal is blocked over the whole die, and the chip reaches the block at its pins only.

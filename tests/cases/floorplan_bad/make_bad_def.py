@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes a copy of a placed windward DEF that breaks the floorplan in six known ways."""
+"""Writes a copy of a placed windward DEF that breaks the floorplan in eight known ways."""
 
 import re
 import sys
@@ -43,6 +43,18 @@ row = re.search(r"^ROW \S+ (\S+) \d+ \d+ (\S+) DO (\d+) BY 1 STEP (\d+) 0 ;$", t
 top = int(grid.group(3)) + round(118.78 * units)
 line = f"ROW ROW_BAD {row.group(1)} {grid.group(2)} {top + round(2.18 * units)} FS DO 100 BY 1 STEP {row.group(4)} 0 ;\n"
 text, count = re.subn(r"^(ROW .*\n)", lambda match: match.group(1) + line, text, count=1, flags=re.M)
+edits.append(count)
+
+# The east strip bank moved 100 um west, off the east edge and into its neighbour's gap
+units_per_um = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+text, count = re.subn(r"(- u_strip_mem3[./]u_sram \S+ \+ FIXED \( )(\d+)",
+                      lambda match: f"{match.group(1)}{int(match.group(2)) - 100 * units_per_um}", text, count=1)
+edits.append(count)
+
+# The core clock pin moved 200 um west, out of the south window
+text, count = re.subn(r"(- clk .*?\+ (?:PLACED|FIXED) \( )(\d+)",
+                      lambda match: f"{match.group(1)}{int(match.group(2)) - 200 * units_per_um}", text, count=1,
+                      flags=re.S)
 edits.append(count)
 
 if edits != [1] * len(edits):
