@@ -236,8 +236,12 @@ The fetch keeps a window of three strip words per row for each group. The window
 needs a pixel beyond the window is clamped: ``xi`` becomes ``min(xi, 8wb + 23 - [fx > 0])`` and
 ``WINDOW_CLAMP`` is set. A group's sources span ``LANES - 1`` pixels plus the change of dx across the group, and any span of
 15 pixels or less fits the window. A grid whose dx changes by at most ``64 (16 - LANES) / LANES - 2``
-pixels between neighbouring nodes (62 with 8 lanes) therefore never clamps. The sustained workload keeps
-dx changes under 4 pixels per node.
+pixels between neighbouring nodes (62 with 8 lanes, 190 with 4) therefore never clamps. The sustained
+workload keeps dx changes under 4 pixels per node.
+
+The clamp rule uses the same window at both lane counts: three strip words a row, from the word of the
+group's leftmost source. The warp takes ``wb`` as the minimum of its lanes' source words (over 4 or 8
+lanes) and the limits ``8wb + 23`` and ``8wb + 22``, with no other dependence on ``LANES``.
 
 Dose and planes
 ---------------
@@ -357,30 +361,116 @@ Line time
 ---------
 
 Every unit from the coverage to the plane output moves one group per enabled cycle, so a line needs
-``2048/LANES`` cycles of work in each unit, and the units overlap from line to line. The overhead on top
-of the groups is budgeted as follows, with 8 lanes:
+``2048/LANES`` cycles of work in each unit, and the units overlap from line to line. The first line of
+each band also walks the whole list for copies, which the other 63 lines of the band pay back in the mean.
+The testbench measures the mean over 32 lines or more (``FIGURE line_cycles``).
+
+Four lanes
+~~~~~~~~~~
+
+With 4 lanes each unit needs 512 cycles a line and the plane output only 258, so the units and not the
+plane-buffer loop set the pace. The overhead on top of the groups is budgeted as follows:
 
 .. list-table::
    :header-rows: 1
 
-   * - Item
+   * - Item, 4 lanes
      - Cycles
-   * - Groups of 8 pixels
-     - 256
+   * - Groups of 4 pixels
+     - 512
    * - Bank rotation and line handshake
      - 4
    * - List walk ahead of the sweep at the start of a line
      - 8
    * - Extra cycles for pixels crossed by more than two edges
      - 6
-   * - Window misses (about 5 cycles each)
+   * - Window misses
      - 6
    * - Total on the sustained workload
-     - 280
+     - 536
 
-The same overhead of 24 cycles holds with 4 lanes, for ``512 + 24`` cycles a line. The first line of each
-band also walks the whole list for copies, which the other 63 lines of the band pay back in the mean.
-The testbench measures the mean over 32 lines or more (``FIGURE line_cycles``).
+The sustained workload takes 520 cycles a line.
+
+Eight lanes
+~~~~~~~~~~~
+
+With 8 lanes the plane output needs 258 cycles of every line, and warp line ``y`` starts only when the
+output of line ``y-2`` has been sent. That loop, not a unit, sets the pace. Without stalls it takes
+532 cycles for two lines:
+
+- warp start to the last group past the gate and the fetch quiet, 256 + 3 cycles;
+- four window stages, the select and blend stages, the dose stage and the corner turn's drain of the last
+  64 pixels, up to the output start, 14 cycles;
+- the plane output, 256 words and 2 cycles of plane buffer read latency;
+- 1 cycle from the output done to the next warp start.
+
+The loop fixes the sum of two successive line times at ``532 + 2m`` cycles, where ``m`` is the number of
+cycles a line that the datapath is held by window misses. It does not fix each line alone. The split
+between the two lines depends on the history, and a disturbance such as the interpolator restart of a
+parameter apply moves it for good (264 and 268 cycles before the apply of the ``line_budget`` case, 260 and
+272 after it, measured at the bench).
+
+The coverage is not in the loop. It takes ``256 + 7`` cycles a line plus its own stalls and misses, and it
+runs a line ahead of what the warp needs, so walk stalls and extra passes cost nothing until they add
+more than about 3 cycles a line over several lines.
+
+The costs of the counted events, taken from the RTL, are:
+
+- A window miss holds the datapath for one cycle. The fetch has four slots, one for each strip word
+  address modulo 4, and reads one word of all three rows a cycle. It predicts a miss two cycles before the
+  group reaches the lane select and keeps reading while the datapath is held. A group that needs three
+  words leaves too few free slots for the fetch to run ahead, and where dx crosses zero upward the window
+  jumps by two words. The fetch cannot read for a line before its start, so a first group that needs two
+  words misses once.
+- The list walk takes 1 cycle for each bucket and 3 for each record it reads. The sweep takes 8 cycles for
+  each bucket, and four bucket lists let the walk run up to three buckets ahead. A slice reaches the cells
+  11 cycles after its record is read. The sweep waits where the walk falls behind.
+- A group takes a further pass, 2 cycles with the gap cycle, while a lane has more than two crossings left
+  or the group more than four crossing edges. A pass puts four edges on the operand buses, and each lane
+  evaluates up to two of its own on them.
+
+``model/line_time.py`` counts these events for every line of a case, with a cycle by cycle copy of the
+fetch's slots, read issue and miss prediction, and predicts each line time from the loop and the coverage.
+On ``workload_lanes8`` the counts and the bench agree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item, 8 lanes
+     - Plan budget
+     - Model count, cycles a line
+     - Bench
+   * - Groups of 8 pixels
+     - 256
+     - 256
+     - 256
+   * - Plane-buffer loop, bank rotation and line handshake (20 cycles for two lines)
+     - 4
+     - 10
+     - 10
+   * - List walk stalls
+     - 8
+     - 0
+     - 0
+   * - Extra cycles for pixels crossed by more than two edges
+     - 6
+     - 0
+     - 0
+   * - Window misses, 1 cycle each (groups 0, 85, 87 and 176 of every line)
+     - 6
+     - 4
+     - 4
+   * - Total
+     - 280
+     - 270.0
+     - 269.91 mean, 264 to 276
+
+The bench figures come from a trace of the RTL at 8 lanes on the same case: 4 cycles a line with
+``miss_q`` set at the same groups, no cycle in which the sweep waits for a bucket list, no further pass and
+no extra round of a group. The coverage took 267 cycles a line against the model's 267. The fetch
+therefore fits the budget of 280 cycles, with 10 to spare, and the misses take 4 cycles a line against the
+6 budgeted. The counts leave out the coverage's extra rounds where the slices of a group share a cell
+column, which were zero on this case.
 
 Size and RTL freeze
 -------------------
@@ -474,6 +564,11 @@ with 4 lanes.
 The budget has no item for a parameter apply, which restarts the warp's interpolator (it reads the grid up
 to six times back to back). The line at which the case's switch applies (line 20) is therefore left out of
 the check. The other 34 lines took at most 520 cycles.
+
+With 8 lanes the limit is 268 cycles, and the 8-lane copy of the case does not meet it. Before the apply
+the lines alternate between 264 and 268 cycles, and after it between 260 and 272 (line 22 took 272),
+because the apply moves the split of the plane-buffer loop between the two lines of each pair (see "Line
+time"). The mean stays at 266 cycles. The check of single lines is therefore open at 8 lanes.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~

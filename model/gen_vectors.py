@@ -27,6 +27,7 @@ class Case:
     switches: list = field(default_factory=list)
     lanes: int = LANES
     status: int = 0                         # STATUS that the case is built to end with
+    folder: str = ""                        # below the cases folder
 
 
 def pixels(value):
@@ -132,15 +133,15 @@ def layer_record(rng, line, layer, left, top_width, bottom_width):
     return Record(top, top + LAYER_HEIGHT, xl0, xl0 + top_width, xl0 + lean, xl0 + lean + bottom_width)
 
 
-def layered_region(rng, line, start, end, wide_layers):
+def layered_region(rng, line, start, end, wide_layers, lanes):
     """Wide records in the top layers over start to end (pixels), short ones in the layers below them."""
     records = []
     for layer in range(wide_layers):
         width = pixels(end - start - 6)
         records.append(layer_record(rng, line, layer, pixels(start) + rng.randrange(SUBPIXELS), width, width))
 
-    # At least 5 pixels between the short records of a layer keep them in different groups of 4 pixels, and
-    # a record that would be the thirteenth to start in its bucket is left out.
+    # A gap of at least LANES + 1 pixels between the short records of a layer keeps them in different groups,
+    # and a record that would be the thirteenth to start in its bucket is left out.
     starts = Counter(min(record.xl0, record.xl1) // model.BUCKET_WIDTH for record in records)
     for layer in range(wide_layers, STACK_LAYERS):
         x = pixels(start + 12) + rng.randrange(pixels(4))
@@ -155,7 +156,7 @@ def layered_region(rng, line, start, end, wide_layers):
             if starts[bucket] < model.BUCKET_SET_SLICES:
                 starts[bucket] += 1
                 records.append(record)
-            x = right + rng.randint(pixels(5), pixels(16))
+            x = right + rng.randint(pixels(lanes + 1), pixels(16))
     return records
 
 
@@ -198,16 +199,16 @@ def workload_case(lanes):
                 grid, switches, lanes)
 
 
-def backpressure_case():
+def backpressure_case(lanes=LANES):
     rng = random.Random(1002)
     panel_lines = 6
     records = rows_of_shapes(rng, pixels(0.3), pixels(panel_lines), 0, 2048, height=(0.5, 2.5), spacing=(1.05, 1.5),
                              width=(10, 120), gap=(3, 60), slant=3)
     grid = smooth_grid(range(2), dx_amplitude=1.2, dy_amplitude=0.3)
-    return Case("backpressure", panel_lines, stream([by_top(records)]), grid)
+    return Case("backpressure", panel_lines, stream([by_top(records)]), grid, lanes=lanes)
 
 
-def param_switch_case():
+def param_switch_case(lanes=LANES):
     rng = random.Random(1003)
     panel_lines = 12
     records = [Record(0, pixels(panel_lines), 0, pixels(20), 0, pixels(20))]
@@ -226,17 +227,17 @@ def param_switch_case():
         Switch(6, ParameterSet(gain=0x3FF, grid_base=5, vweight=24)),
         Switch(10, ParameterSet(gain=0x155, grid_base=7, vweight=40)),
     ]
-    return Case("param_switch", panel_lines, stream([by_top(records)]), grid, switches)
+    return Case("param_switch", panel_lines, stream([by_top(records)]), grid, switches, lanes)
 
 
-def miss_case():
+def miss_case(lanes=LANES):
     rng = random.Random(1004)
     panel_lines = 10
     records = row_of_shapes(rng, pixels(0.2), pixels(panel_lines), 0, 2048, width=(4, 40), gap=(2, 12), slant=4)
 
     # Row 0: sources past both line ends, a zigzag at the largest dx change that fits the window (every
     # rising group misses), then one line down and one line up.
-    step = 64 * (16 - LANES) // LANES - 2
+    step = 64 * (16 - lanes) // lanes - 2
     zigzag = [0, step, 2 * step, step, 0, -step, -2 * step, -step, 0, step, 0, 0]
     first = [(-40, 0), (-40, 0)] + [(dx, 0) for dx in zigzag] + [(0, 1)] * 6 + [(0.5, -1)] * 6 + [(0, 0)] * 4
     first += [(40, 0), (40, 0)]
@@ -252,11 +253,11 @@ def miss_case():
         for node, (dx, dy) in enumerate(nodes):
             grid[32 * row + node] = grid_word(pixels(dx), pixels(dy))
     switches = [Switch(5, ParameterSet(grid_base=2, vweight=8))]
-    return Case("miss", panel_lines, stream([by_top(records)]), grid, switches,
+    return Case("miss", panel_lines, stream([by_top(records)]), grid, switches, lanes,
                 status=model.WINDOW_CLAMP | model.DISP_CLAMP)
 
 
-def copies_records(with_slivers=True):
+def copies_records(lanes, with_slivers=True):
     rng = random.Random(1005)
     band_top = model.BAND_HEIGHT
     records = []
@@ -281,7 +282,7 @@ def copies_records(with_slivers=True):
     # Nine slivers in one group, copied in reverse
     slivers = []
     for index in range(9):
-        left = pixels(1536) + 4 + (LANES * SUBPIXELS - 16) // 9 * index
+        left = pixels(1536) + 4 + (lanes * SUBPIXELS - 16) // 9 * index
         slivers.append(Record(pixels(50) + 16 * index, pixels(66), left, left + 16, left, left + 16))
 
     # Short records in band 0 and stream records of band 1 beside the copies
@@ -315,13 +316,14 @@ def copies_sparse_panel():
     ]
 
 
-def copies_case():
+def copies_case(lanes=LANES):
     grid = smooth_grid(range(2), dx_amplitude=0.8, dy_amplitude=0.2)
-    records = copies_records()
-    return Case("copies", 66, stream([records, copies_sparse_panel()]), grid, status=model.SLICE_OVERFLOW)
+    records = copies_records(lanes)
+    return Case("copies", 66, stream([records, copies_sparse_panel()]), grid, lanes=lanes,
+                status=model.SLICE_OVERFLOW)
 
 
-def stacked_panels():
+def stacked_panels(lanes):
     """Two four-line panels of layered records: groups of seven and eight slices whose crossing edges end in
     every lane, and pixels crossed by many edges."""
     rng = random.Random(1008)
@@ -331,14 +333,14 @@ def stacked_panels():
     for regions, clusters in layouts:
         records = []
         for line, start, end, wide_layers in regions:
-            records += layered_region(rng, line, start, end, wide_layers)
+            records += layered_region(rng, line, start, end, wide_layers, lanes)
         for line, start in clusters:
             records += layered_cluster(rng, line, start + rng.randrange(40))
         panels.append(by_top(records))
     return panels
 
 
-def limits_case():
+def limits_case(lanes=LANES):
     rng = random.Random(1006)
     panel_lines = 4
     first = []
@@ -385,12 +387,12 @@ def limits_case():
                            left + pixels(31)))
     third = rows_of_shapes(rng, pixels(0.5), pixels(panel_lines), 0, 2048, height=(0.6, 1.5), spacing=(1.05, 1.4),
                            width=(20, 90), gap=(10, 80), slant=2)
-    beats += stream([by_top(full), by_top(third)] + stacked_panels())
+    beats += stream([by_top(full), by_top(third)] + stacked_panels(lanes))
     status = model.BAD_RECORD | model.ORDER | model.LIST_FULL | model.SLICE_OVERFLOW
-    return Case("limits", panel_lines, beats, smooth_grid(range(2), 0.5, 0.1), status=status)
+    return Case("limits", panel_lines, beats, smooth_grid(range(2), 0.5, 0.1), lanes=lanes, status=status)
 
 
-def line_budget_case():
+def line_budget_case(lanes=LANES):
     """Rectangles with their sides on pixel boundaries over a zero grid, in one band, with a gain switch in the
     middle of the panel."""
     rng = random.Random(1009)
@@ -408,31 +410,40 @@ def line_budget_case():
             x += width + rng.randint(3, 70)
         y += height + rng.randint(20, 160)
     switches = [Switch(20, ParameterSet(gain=0x180))]
-    return Case("line_budget", panel_lines, stream([by_top(records)]), [0] * 256, switches)
+    return Case("line_budget", panel_lines, stream([by_top(records)]), [0] * 256, switches, lanes)
 
 
-def reset_case():
+def reset_case(lanes=LANES):
     rng = random.Random(1007)
     panel_lines = 4
     panels = []
     for _ in range(2):
         panels.append(by_top(rows_of_shapes(rng, pixels(0.2), pixels(panel_lines), 0, 2048, height=(0.6, 1.8),
                                             spacing=(1.05, 1.3), width=(15, 100), gap=(5, 40), slant=2)))
-    return Case("reset", panel_lines, stream(panels), smooth_grid(range(2), 0.6, 0.1))
+    return Case("reset", panel_lines, stream(panels), smooth_grid(range(2), 0.6, 0.1), lanes=lanes)
 
 
-def ring_case():
+def ring_case(lanes=LANES):
     records = [
         Record(pixels(0.25), pixels(1.5), pixels(3), pixels(40), pixels(4), pixels(42)),
         Record(pixels(0.5), pixels(2), pixels(1000), pixels(1010.5), pixels(1003), pixels(1012)),
         Record(pixels(1.1), pixels(1.9), pixels(2000), pixels(2047.5), pixels(2000), pixels(2047.5)),
     ]
-    return Case("ring", 2, stream([records]), [0] * 256)
+    return Case("ring", 2, stream([records]), [0] * 256, lanes=lanes)
+
+
+def lane_cases(lanes):
+    return [backpressure_case(lanes), param_switch_case(lanes), miss_case(lanes), copies_case(lanes),
+            limits_case(lanes), line_budget_case(lanes), reset_case(lanes), ring_case(lanes)]
 
 
 def all_cases():
-    return [workload_case(8), workload_case(4), backpressure_case(), param_switch_case(), miss_case(), copies_case(),
-            limits_case(), line_budget_case(), reset_case(), ring_case()]
+    """The block's cases, and an 8-lane copy of each but the workload in a folder of its own."""
+    copies = []
+    for case in lane_cases(8):
+        case.folder = "lanes8"
+        copies.append(case)
+    return [workload_case(8), workload_case(4)] + lane_cases(LANES) + copies
 
 
 # RUN AND CHECK
@@ -509,7 +520,7 @@ def check_no_overlap(case, panels):
 
 def check_copies(case):
     """The slivers must be the only slices beyond the limits in the copies case."""
-    records = copies_records(with_slivers=False)
+    records = copies_records(case.lanes, with_slivers=False)
     for record in records:
         record.compute_slopes()
     assert model.cover_panel(records, case.panel_lines, case.lanes).status == 0, "copies case breaks a limit"
@@ -517,7 +528,7 @@ def check_copies(case):
 
 def check_stacked(case):
     """The layered panels of the limits case must stay inside every limit."""
-    for records in stacked_panels():
+    for records in stacked_panels(case.lanes):
         for record in records:
             assert not model.record_flags(record, None, case.panel_lines), "limits case: a layered record is bad"
             record.compute_slopes()
@@ -569,19 +580,20 @@ def main():
     parser = argparse.ArgumentParser(description="Write the testbench vectors from the reference model.")
     parser.add_argument("--out", type=Path, default=CASES_DIR)
     parser.add_argument("--check", action="store_true", help="compare with the files in --out instead of writing")
-    parser.add_argument("cases", nargs="*", help="case names (default: all)")
+    parser.add_argument("cases", nargs="*", help="case names, lanes8/NAME for an 8-lane copy (default: all)")
     arguments = parser.parse_args()
 
     stale = []
     total_lines = 0
     for case in all_cases():
-        if arguments.cases and case.name not in arguments.cases:
+        path_name = f"{case.folder}/{case.name}" if case.folder else case.name
+        if arguments.cases and path_name not in arguments.cases:
             continue
         start = time.perf_counter()
         lines, status, panels = run_case(case)
         seconds = time.perf_counter() - start
         if status != case.status:
-            sys.exit(f"{case.name}: status {model.flag_names(status)}, built for {model.flag_names(case.status)}")
+            sys.exit(f"{path_name}: status {model.flag_names(status)}, built for {model.flag_names(case.status)}")
         if case.name == "param_switch":
             check_param_switches(case, panels)
         if case.name == "copies":
@@ -598,7 +610,7 @@ def main():
         if case.lanes == LANES:
             total_lines += len(lines)
 
-        folder = arguments.out / case.name
+        folder = arguments.out / case.folder / case.name
         for name, rows in case_files(case, lines, status).items():
             text = "".join(row + "\n" for row in rows)
             path = folder / name

@@ -3,6 +3,8 @@ from fractions import Fraction
 
 import pytest
 
+import gen_vectors
+import line_time
 import windward_model as model
 from windward_model import SUBPIXELS, Record
 
@@ -313,3 +315,121 @@ def test_parameter_switch_applies_at_its_line():
     levels = [result.panels[0].dosed[line][100] for line in range(8)]
     assert levels == [255, 255, 128, 128, 128, 64, 64, 64]
     assert all(len(line) == model.LINE_WORDS for line in result.lines)
+
+
+# EIGHT-LANE COPIES OF THE CASES
+
+def test_lane_copies_end_as_built():
+    for case in gen_vectors.lane_cases(8):
+        assert case.lanes == 8
+        if case.name == "copies":
+            continue
+        _, status, _ = gen_vectors.run_case(case)
+        assert status == case.status, case.name
+
+
+def test_copies_at_eight_lanes_overflow_only_in_the_slivers():
+    case = gen_vectors.copies_case(8)
+    gen_vectors.check_copies(case)
+    slivers = [record for record in gen_vectors.copies_records(8) if record.y0 >= pixels(50)
+               and record.xl0 >= pixels(1536) and record.xr0 - record.xl0 == 16]
+    assert len(slivers) == 9
+    assert {(record.xl0 // SUBPIXELS) // 8 for record in slivers} == {1536 // 8}
+    assert max(record.xr0 for record in slivers) > pixels(1536 + 6)
+
+
+@pytest.mark.parametrize("lanes", [4, 8])
+def test_layered_panels_fill_groups_at_both_lane_counts(lanes):
+    case = gen_vectors.limits_case(lanes)
+    gen_vectors.check_stacked(case)
+    fullest = 0
+    end_lanes = set()
+    for records in gen_vectors.stacked_panels(lanes):
+        for record in records:
+            record.compute_slopes()
+        coverage = model.cover_panel(records, 4, lanes)
+        for line in range(4):
+            bucket_slices, _ = model.walk_line(coverage.banks[0], line, lanes, None)
+            for active in line_time.group_sets(bucket_slices, lanes).values():
+                fullest = max(fullest, len(active))
+                for piece in active:
+                    end_lanes |= {(edge.hi - 1) // SUBPIXELS % lanes for edge in (piece.left, piece.right)}
+    assert fullest == model.GROUP_SLICES
+    assert end_lanes == set(range(lanes))
+
+
+# LINE TIME EVENTS
+
+def windows_of(nodes, lanes, line=4):
+    windows = []
+    for group_start in range(0, model.LINE_PIXELS, lanes):
+        sources, _ = model.group_sources(nodes, line, group_start, lanes)
+        windows.append(line_time.window_needs(sources))
+    return windows
+
+
+@pytest.mark.parametrize("dx", [0, pixels(8), -pixels(16)])
+def test_whole_word_shift_never_misses(dx):
+    assert line_time.fetch_misses(windows_of(uniform_nodes(dx, 0), 8)) == []
+
+
+def test_window_needs_follow_the_lanes():
+    sources = [(x, 20, 0, 0) for x in (79, 80, 81, 82, 83, 84, 85, 87)]
+    assert line_time.window_needs(sources) == (9, 0b111)
+    sources = [(79 + lane, 20, 0, 0) for lane in range(8)]
+    assert line_time.window_needs(sources) == (9, 0b011)
+    sources = [(8 * 10 + lane, 0, 0, 0) for lane in range(8)]
+    assert line_time.window_needs(sources) == (10, 0b001)
+    sources = [(-1 + lane, 10, 0, 0) for lane in range(8)]
+    assert line_time.window_needs(sources) == (-1, 0b010)
+
+
+def test_dx_crossing_zero_upward_misses():
+    # dx rises from -0.5 to +0.5 pixel over node 10, so the window jumps by two words once.
+    dx = [-32] * 10 + [32] * 22
+    misses = line_time.fetch_misses(windows_of((dx, [0] * model.GRID_NODES), 8))
+    assert misses and all(75 <= group <= 90 for group in misses[1:])
+    flat = line_time.fetch_misses(windows_of(uniform_nodes(-32, 0), 8))
+    assert len(flat) < len(misses)
+
+
+def test_sustained_workload_counts_at_eight_lanes():
+    case = gen_vectors.workload_case(8)
+    counts = line_time.count_case(case)
+    for line in range(5, 70):
+        assert counts[line].misses == 4
+        assert counts[line].miss_groups == [0, 85, 87, 176]
+        assert counts[line].walk_stalls == 0
+        assert counts[line].extra_passes == 0
+        assert line_time.predicted_line_cycles(counts, line) == 270
+
+
+def slice_of(xl0, xr0, xl1, xr1):
+    record = make_record(0, 64, xl0, xr0, xl1, xr1)
+    return model.make_slice(record, 0, 8)
+
+
+def test_evaluator_passes():
+    two_edges = [slice_of(pixels(100) + 10, pixels(103) + 20, pixels(100) + 10, pixels(103) + 20)]
+    assert line_time.group_passes(two_edges, 8, 12) == 1
+    three_in_a_pixel = two_edges + [slice_of(pixels(100) + 30, pixels(100) + 40, pixels(100) + 30,
+                                             pixels(100) + 40)]
+    assert line_time.group_passes(three_in_a_pixel, 8, 12) == 2
+    spread = [slice_of(pixels(96 + 2 * index) + 8, pixels(96 + 2 * index) + 40, pixels(96 + 2 * index) + 8,
+                       pixels(96 + 2 * index) + 40) for index in range(3)]
+    assert line_time.group_passes(spread, 8, 12) == 2
+    assert line_time.group_passes(spread[:2], 8, 12) == 1
+
+
+def test_walk_reads_live_records_and_one_stop():
+    early = make_record(pixels(1), pixels(3), pixels(10), pixels(20), pixels(10), pixels(20))
+    late = make_record(pixels(5), pixels(6), pixels(30), pixels(40), pixels(30), pixels(40))
+    bank = model.EdgeBank(0, 0)
+    bank.append(early)
+    bank.append(late)
+    assert line_time.bucket_reads(bank, 1, True)[0] == 2
+    assert line_time.bucket_reads(bank, 2, True)[0] == 1
+    assert line_time.bucket_reads(bank, 3, True)[0] == 0
+    assert line_time.bucket_reads(bank, 5, True)[0] == 1
+    assert line_time.bucket_reads(bank, 6, True)[0] == 0
+    assert all(reads == 0 for reads in line_time.bucket_reads(bank, 2, True)[1:])

@@ -445,8 +445,29 @@ def displacement(nodes, x):
     return (nodes[node] * (64 - fraction) + nodes[following] * fraction + 32) >> 6
 
 
-def warp_line(panel_gray, line, nodes, lanes):
+def group_sources(nodes, line, group_start, lanes):
+    """Source (xi, fx, yi, fy) of each pixel of a group, and DISP_CLAMP if a dy was clamped."""
     dx_nodes, dy_nodes = nodes
+    sources = []
+    status = 0
+    for x in range(group_start, group_start + lanes):
+        dx = displacement(dx_nodes, x)
+        dy = displacement(dy_nodes, x)
+        if dy > SUBPIXELS or dy < -SUBPIXELS:
+            status |= DISP_CLAMP
+            dy = max(-SUBPIXELS, min(SUBPIXELS, dy))
+        source_x = SUBPIXELS * x + dx
+        source_y = SUBPIXELS * line + dy
+        sources.append((source_x >> 6, source_x & 63, source_y >> 6, source_y & 63))
+    return sources, status
+
+
+def window_word(sources):
+    """First of the three strip words of a group's window: the word of its leftmost source."""
+    return min(source[0] for source in sources) >> 3
+
+
+def warp_line(panel_gray, line, nodes, lanes):
     panel_lines = len(panel_gray)
     zero_row = [0] * LINE_PIXELS
 
@@ -459,19 +480,11 @@ def warp_line(panel_gray, line, nodes, lanes):
     out = [0] * LINE_PIXELS
     status = 0
     for group_start in range(0, LINE_PIXELS, lanes):
-        sources = []
-        for x in range(group_start, group_start + lanes):
-            dx = displacement(dx_nodes, x)
-            dy = displacement(dy_nodes, x)
-            if dy > SUBPIXELS or dy < -SUBPIXELS:
-                status |= DISP_CLAMP
-                dy = max(-SUBPIXELS, min(SUBPIXELS, dy))
-            source_x = SUBPIXELS * x + dx
-            source_y = SUBPIXELS * line + dy
-            sources.append((source_x >> 6, source_x & 63, source_y >> 6, source_y & 63))
+        sources, group_status = group_sources(nodes, line, group_start, lanes)
+        status |= group_status
 
-        # Three strip words per row, starting at the word of the leftmost source.
-        window_start = 8 * (min(source[0] for source in sources) >> 3)
+        # Three strip words per row, at both lane counts
+        window_start = 8 * window_word(sources)
         for lane, (xi, fx, yi, fy) in enumerate(sources):
             limit = window_start + 23 - (1 if fx else 0)
             if xi > limit:

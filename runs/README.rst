@@ -98,3 +98,12 @@ violation count. Each run has its own record.
      - \-
      - 0 (router), 0 (deck)
      - 1,683,756
+   * - R10
+     - uncommitted
+     - bench at 8 lanes, ``line_budget`` fails; line time 270 counted and measured
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
