@@ -78,9 +78,8 @@ reason = "each side's synchronized reset, which the other side takes through a t
 workload = "test=workload,case=workload_lanes8"
 
 # DECKS
-# The kit's extra rule sets run on one core each, and two of them had not ended after 95 minutes on this die. A release
-# of a block over 10,000 cells leaves them out, so the whole run does too. They are run to the end, once, on the final
-# layout in a run of their own, with a copy of this file that turns them on.
+# The kit's extra rule sets run on one core each, for two hours or more on a die of this size, so the whole run leaves
+# them out as it does for windward. make signoff-drc-extra runs them on the final layout in a run of their own.
 
 [decks]
 extra_rules = false

@@ -63,3 +63,77 @@ foreach {name from to} $classes {
     puts $report $line
 }
 close $report
+
+# REACH
+# How far each named register's signal travels to the pins it feeds, through the buffers and inverters that repair
+# put on the way: the largest and the mean Manhattan distance, register to load, in micrometres. Scan data pins
+# are left out, since the chains are stitched by location and carry nothing in the functional mode.
+proc instance_centre {inst} {
+    set box [$inst getBBox]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc load_instances {inst} {
+    set loads {}
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend nets [$iterm getNet]
+        }
+    }
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SCD"} {
+                continue
+            }
+            set load [$iterm getInst]
+            if {[regexp {^sg13g2_(buf|inv)_} [[$load getMaster] getName]]} {
+                foreach output [$load getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            } else {
+                lappend loads $load
+            }
+        }
+    }
+    return $loads
+}
+
+set reach_classes {
+    "ready register" {u_stall.ready_reg*}
+    "regional enables" {u_stall.*enable_q*}
+    "strip capture registers" {u_strip_mem*.read_data_q*}
+}
+set report [open [stage_dir]/reach.rpt w]
+foreach {name pattern} $reach_classes {
+    set largest 0.0
+    set total 0.0
+    set count 0
+    set registers 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match $pattern [$inst getName]]} {
+            continue
+        }
+        incr registers
+        lassign [instance_centre $inst] x y
+        foreach load [load_instances $inst] {
+            lassign [instance_centre $load] load_x load_y
+            set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+            set largest [expr {max($largest, $distance)}]
+            set total [expr {$total + $distance}]
+            incr count
+        }
+    }
+    if {$registers == 0 || $count == 0} {
+        error "paths: the reach class $name finds no register or no load"
+    }
+    set line [format "%-36s registers %d loads %d largest %.0f um mean %.0f um" $name $registers $count $largest \
+        [expr {$total / $count}]]
+    puts $line
+    puts $report $line
+}
+close $report
