@@ -254,7 +254,9 @@ Floorplan check
 
 - a core that is not 3:1, or a utilization above the target;
 - a macro out of its row, out of order, in the wrong orientation, not flush with its edge, closer than
-  the gap to its neighbour, or a grid memory outside the middle band;
+  the gap to its neighbour, or a grid memory outside the middle band where the settings put it there;
+- a macro that the settings anchor at the east edge and that is not flush with it (or with its east
+  neighbour, one gap away), and a pin outside a window that the settings centre on the core;
 - a row or a cell in a macro keep-out;
 - a capture register outside its region or farther than the region's depth from its macro's pin edge;
 - a pin outside its window, on another layer or out of the order of the pin order file, or a pin that the
@@ -268,11 +270,66 @@ Floorplan check
 
 ``make check-floorplan-bad`` writes a copy of the placed DEF with a south macro turned to R0, a plane
 output pin moved to the north edge, a capture flop placed under its macro, two stream pins swapped, the
-ring clock pin moved to Metal2 and a row 2.18 um above the grid memory. It passes only if the check names
-each of these, and also fails the check on settings whose top and bottom halo is 2 um.
+ring clock pin moved to Metal2, a row 2.18 um above the grid memory, the east strip bank moved 100 um west
+and the ``clk`` pin moved 200 um west. It passes only if the check names each of these (at ``windward_x8``
+also the strip bank off the east edge), and also fails the check on settings whose top and bottom halo is
+2 um. Both levels run the check and its bad case with their own settings.
 
-Hand-off views
---------------
+Eight-lane derivative
+---------------------
+
+The derivative ``windward_x8`` is the same RTL with 8 lanes, laid out by its own settings, floorplan,
+clock and ECO files in ``flow/windward_x8`` over the same library. Its outline follows the same rule, from
+the routed cell area of the trial pass at 8 lanes (run R11), 2,182,406 um2 with scan, clock tree and repair
+buffers included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Core area, (2,182,406 + 794,933) / 0.62
+     - 4.802 mm2
+   * - Core width, rounded up to the 0.48 um site
+     - 3795.84 um (7,908 sites)
+   * - Core height, rounded up to the 3.78 um row
+     - 1266.30 um (335 rows)
+   * - Die, with the same margins
+     - 3816.00 x 1288.98 um, 4,918,748 um2
+   * - Middle band, core height less two macro rows
+     - 1028.74 um
+
+The rows keep the long edges and the orientations of ``windward``, but the core is 334 um wider, so they
+are laid out from both ends. The west items of a row are placed from the west edge as before, the strip
+banks stand flush with the east edge, and the south pin window is centred on the core. The grid memory
+joins the north row, west of the strip banks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - West to east (x of the west edge in the die, um)
+   * - North, R0
+     - pin window (10.08), ``u_edge_mem0`` (150.24), ``u_plane_mem0`` (945.12), ``u_grid_mem`` (1799.52),
+       ``u_strip_mem0`` (2226.24), ``u_strip_mem1`` (3021.12)
+   * - South, MX
+     - ``u_edge_mem1`` (10.08), ``u_plane_mem1`` (804.96), pin window (1843.00), ``u_strip_mem2`` (2226.24),
+       ``u_strip_mem3`` (3021.12)
+
+- The strip banks cover x = 2.23 to 3.81 mm in both rows. The warp, twice as large as in ``windward``,
+  fills the east end of the band below them, so no strip bank stands off its east end, as the same rows
+  placed from the west edge would have left 0.49 mm bare.
+- The edge and plane banks keep their places over the edge setup, the coverage and the corner turn. The
+  plane buffers end at x = 1.73 mm (north) and 1.59 mm (south), beside the corner turn and 0.25 to 0.4 mm
+  from the south window, where the plane output reads them.
+- The south window with ``clk``, ``rst_n`` and ``plane_ready`` is centred at x = 1.908 mm, so the clock
+  trunk and ``ready_q`` reach both ends within 1.91 mm along the edge, and within 3.2 mm with the band's
+  height, against about 1.8 mm in ``windward``.
+- In the trial pass the grid memory stood in the middle band at the east edge, as in ``windward``. It
+  split the eight warp lanes, and global routing found 713 overfull gcell edges around its west edge, where
+  the lane selects of lanes 5 to 7 failed by up to 0.36 ns. The interpolator reads it once per 64 pixels,
+  so it moved to the north row, over the west end of the warp, and the overfull edges fell to 152.
+
 
 ``make views`` writes the views of the final database into ``build/views``, and ``make views-readback``
 reads each of them with another tool. Each of the four timing models (``func`` and ``shift`` at the slow
