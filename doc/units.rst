@@ -224,6 +224,26 @@ seen in the next one and held through a stall. Warp line y takes bank y mod 4 as
 neighbours for the rows above and below, which are left out at a panel's first and last line. An arm is
 checked over two cycles, in which no warp line starts, and answered in the third.
 
+With eight lanes a line takes about 264 cycles and the output 259 of them, so a warp start that waits until line
+y-2 has been sent made the plane-buffer loop set the pace. Warp start to output start takes 273 cycles, so each
+pair of lines took 532 cycles, split unevenly between the two. After the apply of the 8-lane ``line_budget`` case
+the lines alternated between 260 and 272 cycles against a budget of 268, and that run failed (run R10). The 8-lane
+sequencer therefore also starts warp line y while line y-2 is being sent, once the output has run 240 enabled
+cycles (``output_count_q``, ``output_tail_q``, and at most three lines started but not sent).
+
+Line y is written into the plane buffer that line y-2 is read from, and the macro has one port, so no write of line
+y may meet a read of line y-2. The first write comes at least 16 enabled cycles after the warp start (the gate,
+four window stages, select, two blends, the dose and the first 64 pixels). It therefore lands in cycle 257 of the
+output at the earliest, after the last read in cycle 255 and its capture in cycle 256, which leaves one cycle of
+margin. The sequencer, warp, corner turn and output all run on copies of one enable, so the bound holds through
+loader stalls and window misses. An apply or a grid write only delays the first group. The count restarts at every
+output start and done, and the core reset clears it.
+
+The loop now allows 514 cycles for two lines, less than the 520 that the warp itself needs, so the coverage sets
+the pace (264 cycles a line on ``line_budget``, 268 on ``workload_lanes8``). In a trace of every 8-lane bench run,
+warp line y started at least 251 cycles after the output of line y-2, against the 241 that the bound allows, so the
+bound was never reached. The 4-lane sequencer keeps the old condition, and its netlist is unchanged.
+
 Stall
 -----
 

@@ -1,5 +1,7 @@
 // Line sequencer: starts coverage, warp and output lines, rotates the banks and issues the parameter apply.
-module sequencer (
+module sequencer #(
+  parameter int LANES = 8
+) (
   input  logic        clk,
   input  logic        reset_n,
   input  logic        enable,
@@ -84,9 +86,35 @@ module sequencer (
 
   assign warp_rows_ready = (covered_ahead_q >= 2'd2) | ((covered_ahead_q != 2'd0) & last_q[line_count_q[1:0]]);
   assign start_coverage = enable & ~coverage_busy_q & line_request & (coverage_lead_q != 2'd3);
-  assign start_warp = enable & ~warp_fetching_q & warp_rows_ready & (warp_lead_q <= 2'd1) & ~arm_pending_q &
-                      ~arm_decide_q;
   assign start_output = enable & ~output_busy_q & (corner_lead_q != 2'd0);
+
+  if (LANES == 8) begin : g_early_warp
+    // Warp line y may start while line y-2 is still read from the plane buffer that line y is written to. Its first
+    // write comes 16 enabled cycles after its start at the earliest, so a start decided in cycle 240 of the output
+    // writes in cycle 257, after the last read (255) and its capture (256).
+    logic [7:0] output_count_q;             // enabled cycles since the output's first read
+    logic       output_tail_q;              // output of the oldest line at cycle 240 or later
+
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        output_count_q <= 8'd0;
+        output_tail_q <= 1'b0;
+      end else if (start_output | output_done) begin
+        output_count_q <= 8'd0;
+        output_tail_q <= 1'b0;
+      end else if (enable & output_busy_q & ~output_tail_q) begin
+        output_count_q <= output_count_q + 8'd1;
+        output_tail_q <= output_count_q == 8'd239;
+      end
+    end
+
+    assign start_warp = enable & ~warp_fetching_q & warp_rows_ready &
+                        ((warp_lead_q <= 2'd1) | ((warp_lead_q == 2'd2) & output_tail_q)) & ~arm_pending_q &
+                        ~arm_decide_q;
+  end else begin : g_warp
+    assign start_warp = enable & ~warp_fetching_q & warp_rows_ready & (warp_lead_q <= 2'd1) & ~arm_pending_q &
+                        ~arm_decide_q;
+  end
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin

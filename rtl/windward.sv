@@ -338,7 +338,9 @@ module windward #(
   logic       out_bank;
   logic       out_line_done;
 
-  sequencer u_seq (
+  sequencer #(
+    .LANES (LANES)
+  ) u_seq (
     .clk                  (clk),
     .reset_n              (reset_n),
     .enable               (sequencer_enable),
