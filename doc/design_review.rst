@@ -111,3 +111,64 @@ as in ``design.json``.
      - Held address and data have no reset, the other side's reset is synchronized before it acts, and the
        request toggle has one stage more than that reset.
      - Bench run ``reset_ring`` (reset in mid-write, register read back).
+
+Eight-lane derivative
+---------------------
+
+The plan of the derivative ``windward_x8`` was read against its budgets and its limits in the same way.
+Bench runs are named as in ``designs/windward_x8.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-12
+     - A cell named ``windward_x8`` fails to build with the testbench, which instantiates ``windward``, in
+       the RTL, gate and power runs, and views renamed after sign-off are not the GDS that passed DRC and
+       LVS. With ``LANES`` a plain default of 4, 8 lanes need an RTL edit.
+     - high
+     - The cell stays ``windward`` in every netlist, layout and view. The views go to a folder of the
+       level's name, and the ID register tells the blocks apart. ``LANES`` takes its default from
+       ``WINDWARD_LANES``, which only the derivative's design file sets.
+     - The derivative's sign-off run (R12) with the locked testbench on the RTL and both netlists.
+       ``make equiv-release`` proves the windward netlist equal to release 1.1's (it is also the same byte
+       for byte), and the windward flow gives release 1.1's final DEF.
+   * - DR-13
+     - Nothing shows 8 lanes at 155 MHz: the only routed 8-lane run missed by 0.632 ns in a lane select, and
+       8 lanes double the loads of each window word, widen the miss prediction and lengthen the tree.
+     - high
+     - A trial on the derivative's outline traces each of these path classes at every stage and fixes in
+       the RTL, on 8 lanes alone, what fails. The lane select met after routing, so no select stage was
+       added and the miss prediction keeps its place.
+     - ``make paths`` in R11 and R12 (placed WNS -0.190 ns, 2.9% of the period, in the lane select), the
+       ``backpressure`` runs at 8 lanes, and the windward equivalence proof.
+   * - DR-14
+     - The four-lane line budget does not carry to 8 lanes: misses where dx crosses zero upward, half the
+       walk cycles a bucket, and a plane-buffer loop that is not in the table.
+     - medium
+     - The table is rebuilt at 8 lanes from the model's counts on ``workload_lanes8``, and the
+       specification names the clamp window at both lane counts. The fetch fits: 4 misses of one cycle
+       a line. The plane-buffer loop did not fit single lines, so the 8-lane sequencer starts a warp line
+       from cycle 240 of the output that shares its plane buffer.
+     - The goal on ``line_time_ratio`` at 8 lanes (269 / 280), the ``line_budget`` runs at 8 lanes, and R10.
+   * - DR-15
+     - The derivative's limits hold no outline, so any outline passes.
+     - medium
+     - The outline is fixed from the routed area of the trial pass at 62% and 3:1, and the first full pass
+       runs on it. The utilization and floorplan checks take the derivative's settings.
+     - ``check_utilization`` and ``check_floorplan`` at the derivative's settings in R12; the die area of
+       R11 and R12 for the limits.
+   * - DR-16
+     - The rows of ``windward`` on the wider core leave the south window off centre and the east end with
+       no strip bank, 2 mm from the warp's window.
+     - medium
+     - The strip banks stand flush with the east edge, the south window is centred, and the grid memory
+       moves to the north row. ``doc/floorplan.rst`` derives the rows and measures the reach of the enables
+       and the capture registers.
+     - The floorplan check and its bad case at the derivative's settings, and the placed timing of the
+       window and capture paths in R11 and R12.
