@@ -83,7 +83,8 @@
       "+test=miss +cases=tests/cases/lanes8",
       "+test=copies +cases=tests/cases/lanes8",
       "+test=limits +cases=tests/cases/lanes8",
-      "+test=line_budget +cases=tests/cases/lanes8"
+      "+test=line_budget +cases=tests/cases/lanes8",
+      "+test=line_budget +case=line_budget_shift +cases=tests/cases/lanes8"
     ]
   },
   "spec": "doc/plan.rst",

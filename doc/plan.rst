@@ -202,7 +202,8 @@ coverage writes line ``y+2``. The sequencer starts
 - coverage line ``c`` when the coverage has finished line ``c-1``, the warp has finished fetching line
   ``c-3`` (so bank ``c mod 4`` is free) and the coverage has its band;
 - warp line ``y`` when the coverage has finished line ``y+1`` or ``y`` is the last line of its panel, the
-  warp has finished fetching line ``y-1``, and the plane output has finished sending line ``y-2``;
+  warp has finished fetching line ``y-1``, and the plane output has finished sending line ``y-2`` (with 8
+  lanes, or has sent line ``y-3`` and run 240 enabled cycles of line ``y-2``);
 - plane output of line ``y`` when the corner turn has written all of line ``y``, and line ``y-1`` is sent.
 
 Each start takes at most two cycles of handshake, so rotation costs at most 4 cycles a line. Rows
@@ -394,25 +395,27 @@ The sustained workload takes 520 cycles a line.
 Eight lanes
 ~~~~~~~~~~~
 
-With 8 lanes the plane output needs 258 cycles of every line, and warp line ``y`` starts only when the
-output of line ``y-2`` has been sent. That loop, not a unit, sets the pace. Without stalls it takes
-532 cycles for two lines:
+With 8 lanes the plane output needs 259 cycles of every line, and line ``y`` is written into the plane
+buffer that line ``y-2`` is read from. The buffer has one port, so no write of line ``y`` may meet a read
+of line ``y-2``. The sequencer starts warp line ``y`` once the output of line ``y-2`` has run 240 enabled
+cycles. The corner turn's first write of a line comes at least 16 enabled cycles after its warp start, so
+it follows the last read (cycle 255 of the output) and its capture (cycle 256) with one cycle to spare.
+Warp start to output start takes 273 cycles, so the loop allows two lines in 514 cycles, less than the
+520 that the warp itself needs. The loop therefore does not set the pace. The coverage does, at 256 + 8
+cycles a line plus its walk stalls, extra passes and the cycles held by window misses.
 
+Without stalls the loop's 514 cycles for two lines are:
+
+- 240 enabled cycles of the output of line ``y-2``, and 1 cycle from that decision to the warp start of
+  line ``y``;
 - warp start to the last group past the gate and the fetch quiet, 256 + 3 cycles;
 - four window stages, the select and blend stages, the dose stage and the corner turn's drain of the last
-  64 pixels, up to the output start, 14 cycles;
-- the plane output, 256 words and 2 cycles of plane buffer read latency;
-- 1 cycle from the output done to the next warp start.
+  64 pixels, up to the output start, 14 cycles.
 
-The loop fixes the sum of two successive line times at ``532 + 2m`` cycles, where ``m`` is the number of
-cycles a line that the datapath is held by window misses. It does not fix each line alone. The split
-between the two lines depends on the history, and a disturbance such as the interpolator restart of a
-parameter apply moves it for good (264 and 268 cycles before the apply of the ``line_budget`` case, 260 and
-272 after it, measured at the bench).
-
-The coverage is not in the loop. It takes ``256 + 7`` cycles a line plus its own stalls and misses, and it
-runs a line ahead of what the warp needs, so walk stalls and extra passes cost nothing until they add
-more than about 3 cycles a line over several lines.
+Warp line ``y`` starts two cycles after the coverage finishes line ``y+1``, so the time between the last
+words of lines ``y-1`` and ``y`` is the coverage's period for line ``y+1``. A window miss holds the whole
+datapath, so the misses of warp line ``y`` add to it. The loop and the warp keep 14 and 8 cycles in hand
+for two lines, and they do not bind unless the coverage runs faster than its 264 cycles.
 
 The costs of the counted events, taken from the RTL, are:
 
@@ -430,8 +433,9 @@ The costs of the counted events, taken from the RTL, are:
   evaluates up to two of its own on them.
 
 ``model/line_time.py`` counts these events for every line of a case, with a cycle by cycle copy of the
-fetch's slots, read issue and miss prediction, and predicts each line time from the loop and the coverage.
-On ``workload_lanes8`` the counts and the bench agree:
+fetch's slots, read issue and miss prediction. It predicts each line time from the coverage's period and
+the misses, and fails where the loop would need more for two lines than that prediction gives. On
+``workload_lanes8`` the counts and the bench agree:
 
 .. list-table::
    :header-rows: 1
@@ -444,10 +448,10 @@ On ``workload_lanes8`` the counts and the bench agree:
      - 256
      - 256
      - 256
-   * - Plane-buffer loop, bank rotation and line handshake (20 cycles for two lines)
+   * - Bank rotation and line handshake
      - 4
-     - 10
-     - 10
+     - 8
+     - 8
    * - List walk stalls
      - 8
      - 0
@@ -462,15 +466,16 @@ On ``workload_lanes8`` the counts and the bench agree:
      - 4
    * - Total
      - 280
-     - 270.0
-     - 269.91 mean, 264 to 276
+     - 268.0
+     - 268.02 mean, 268 to 269
 
-The bench figures come from a trace of the RTL at 8 lanes on the same case: 4 cycles a line with
-``miss_q`` set at the same groups, no cycle in which the sweep waits for a bucket list, no further pass and
-no extra round of a group. The coverage took 267 cycles a line against the model's 267. The fetch
-therefore fits the budget of 280 cycles, with 10 to spare, and the misses take 4 cycles a line against the
-6 budgeted. The counts leave out the coverage's extra rounds where the slices of a group share a cell
-column, which were zero on this case.
+The event counts come from a trace of the RTL at 8 lanes on the same case (run R10): 4 cycles a line with
+``miss_q`` set at the same groups, no cycle in which the sweep waits for a bucket list, no further pass
+and no extra round of a group. The coverage took 267 cycles from line start to line done, against the
+model's 267. The bench then measured 268.02 cycles a line over lines 5 to 69 with the early warp start.
+The fetch therefore fits the budget of 280 cycles with 12 to spare, and the misses take 4 cycles a line
+against the 6 budgeted. The counts leave out the coverage's extra rounds where the slices of a group share
+a cell column, which were zero on this case.
 
 Size and RTL freeze
 -------------------
@@ -565,10 +570,15 @@ The budget has no item for a parameter apply, which restarts the warp's interpol
 to six times back to back). The line at which the case's switch applies (line 20) is therefore left out of
 the check. The other 34 lines took at most 520 cycles.
 
-With 8 lanes the limit is 268 cycles, and the 8-lane copy of the case does not meet it. Before the apply
-the lines alternate between 264 and 268 cycles, and after it between 260 and 272 (line 22 took 272),
-because the apply moves the split of the plane-buffer loop between the two lines of each pair (see "Line
-time"). The mean stays at 266 cycles. The check of single lines is therefore open at 8 lanes.
+With 8 lanes the limit is 268 cycles. The 8-lane copy of the case takes 264 cycles a line, 277 at the
+apply (line 20, left out) and 260 at line 21.
+
+A zero grid never puts a second strip word into a window, so it cannot show a fetch that predicts misses
+where none are due. The 8-lane case ``line_budget_shift`` therefore has the same records and switch over a
+grid that moves every source 2.5 pixels to the left. Every group then reads words ``g-1`` and ``g`` (the
+first group only word 0, because word -1 lies outside the line), and the window moves on by one word a
+group without a jump, so no group misses. The same limit of 268 cycles applies, and every line takes the
+same time as with the zero grid.
 
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
@@ -613,3 +623,32 @@ end lies exactly on the left boundary of group ``g`` (``hi_r = 256g`` with 4 lan
 The slice's last group is then ``floor((hi_r - 1)/256) = g - 1``, so the slice is never in a slot for group
 ``g``. A high end of 0 cannot occur because such a slice is dropped, and an edge clamped to the line end
 gives ``high_step`` 1 or more.
+
+With 8 lanes the sign-off's draw left three survivors before the ``line_budget_shift`` run was added:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Result
+   * - 10
+     - ``coverage_walk``: as mutant 11 with 4 lanes
+     - Equivalent
+   * - 17
+     - ``warp_fetch``: the ``tag_valid_q`` term of ``present[2][1]`` stuck at 0
+     - Caught by ``line_budget_shift`` (line 5 took 520 cycles)
+   * - 31
+     - ``coverage_slot`` of slot 1: as mutant 30 with 4 lanes
+     - Equivalent
+
+Mutants 10 and 31 change the same sites as mutants 11 and 30, and the reasons above hold with 8 lanes. There
+``high_lane`` has four bits, and setting bit 1 maps its values 0 to 8 onto 2, 3, 2, 3, 6, 7, 6, 7 and 10, so
+the lane 0 compare again changes only where ``high_lane`` is 0 (``hi_r = 512g``).
+
+Mutant 17 never finds word 1 of a window present while its group is in fetch stage 2, two stages ahead of
+the lane select, where the miss prediction looks while the enable is high. The fetch reads the word again
+and predicts a miss for every group that needs it, so the workload takes 520 cycles a line, while every
+plane word stays correct. The workload run checks no limit on its line time, and with the zero grid of
+``line_budget`` no window needs word 1, so no run failed. Every group of ``line_budget_shift`` needs word 1
+of its window, and that run fails on the mutant at line 5.

@@ -413,6 +413,19 @@ def line_budget_case(lanes=LANES):
     return Case("line_budget", panel_lines, stream([by_top(records)]), [0] * 256, switches, lanes)
 
 
+# Every source 2.5 pixels to the left: each 8-pixel group then reads words g-1 and g, and the window moves on by one
+# word a group. Group 0 finds word -1 outside the line, so no group needs two words at the line start.
+SHIFT_DX = -2.5
+
+
+def line_budget_shift_case(lanes=8):
+    """The line budget case over a grid that moves every source by the same dx, so the window needs two words."""
+    case = line_budget_case(lanes)
+    case.name = "line_budget_shift"
+    case.grid = [grid_word(pixels(SHIFT_DX), 0)] * 256
+    return case
+
+
 def reset_case(lanes=LANES):
     rng = random.Random(1007)
     panel_lines = 4
@@ -440,7 +453,7 @@ def lane_cases(lanes):
 def all_cases():
     """The block's cases, and an 8-lane copy of each but the workload in a folder of its own."""
     copies = []
-    for case in lane_cases(8):
+    for case in lane_cases(8) + [line_budget_shift_case(8)]:
         case.folder = "lanes8"
         copies.append(case)
     return [workload_case(8), workload_case(4)] + lane_cases(LANES) + copies
@@ -537,14 +550,16 @@ def check_stacked(case):
 
 
 def check_line_budget(case, panels):
-    """The line budget case must cross no pixel with an edge, displace nothing and fit one band."""
-    assert case.panel_lines <= model.BAND_LINES and not any(case.grid), "line budget case: more than a band or a grid"
+    """A line budget case must cross no pixel with an edge, fit one band and move every source by the same dx."""
+    assert case.panel_lines <= model.BAND_LINES, "line budget case: more than a band"
+    assert len(set(case.grid)) == 1 and case.grid[0] >> 16 == 0, "line budget case: grid not one dx with dy zero"
+    if case.name == "line_budget":
+        assert not any(case.grid), "line budget case: grid not zero"
     for panel in panels:
         for record in panel.records:
             sides = (record.xl0, record.xr0, record.xl1, record.xr1)
             assert record.xl0 == record.xl1 and record.xr0 == record.xr1 and all(x % SUBPIXELS == 0 for x in sides), \
                 f"line budget case: record {record.serial} has an edge inside a pixel"
-
 
 def describe(case, lines, status, panels, seconds):
     bands = []
@@ -554,9 +569,9 @@ def describe(case, lines, status, panels, seconds):
                          + (f" ({bank.copies} copies)" if bank.copies else ""))
     received = sum(panel.received for panel in panels)
     accepted = sum(len(panel.records) for panel in panels)
-    return (f"{case.name:16s} lanes {case.lanes}  lines {len(lines):3d}  records {accepted}/{received}  "
+    return (f"{case.name:17s} lanes {case.lanes}  lines {len(lines):3d}  records {accepted}/{received}  "
             f"switches {len(case.switches)}  status {' '.join(model.flag_names(status))}  "
-            f"{seconds:.2f} s\n{'':16s} records per band: {', '.join(bands)}")
+            f"{seconds:.2f} s\n{'':17s} records per band: {', '.join(bands)}")
 
 
 def case_files(case, lines, status):
@@ -602,7 +617,7 @@ def main():
             check_stacked(case)
         if case.name == "reset":
             check_reset_neutral(case, lines)
-        if case.name == "line_budget":
+        if case.name.startswith("line_budget"):
             check_line_budget(case, panels)
         if case.name != "limits":
             check_no_overlap(case, panels)

@@ -19,12 +19,13 @@ BUS_EDGES = 4
 LANE_EVALUATORS = 2
 PASS_CYCLES = 2                             # a further pass and the gap cycle before it
 
-# LINE LOOP AT 8 LANES, in cycles on top of the groups, with no stall
+# LINE TIME AT 8 LANES, in cycles on top of the groups, with no stall
+COVERAGE_EXTRA = 7                          # line start to line done: group stage and strip write
+COVERAGE_RESTART = 1                        # line done to the next line start
 FETCH_EXTRA = 3                             # start register, and the fetch going quiet after the last group
 PIPELINE_EXTRA = 14                         # fetch done to output start: window, blend, dose, corner-turn drain
-OUTPUT_EXTRA = 2                            # plane buffer read latency
-WARP_RESTART = 1                            # output done to the next warp start
-COVERAGE_EXTRA = 7                          # line start to line done: group stage and strip write
+EARLY_START = 240                           # enabled output cycles of line y-2 before warp line y may start
+START_DELAY = 1                             # start decided to start pulse
 
 
 def window_needs(sources):
@@ -211,7 +212,9 @@ class LineCount:
 
     @property
     def coverage_cycles(self):
-        return self.groups + COVERAGE_EXTRA + self.walk_stalls + PASS_CYCLES * self.extra_passes + self.misses
+        """Line start to the next line start, without the cycles held by misses."""
+        return (self.groups + COVERAGE_EXTRA + COVERAGE_RESTART + self.walk_stalls
+                + PASS_CYCLES * self.extra_passes)
 
 
 def count_case(case):
@@ -247,19 +250,32 @@ def count_case(case):
     return counts
 
 
-def loop_cycles(first, second):
-    """Two lines of the plane-buffer loop at 8 lanes: warp line y starts once the output of line y-2 is sent."""
-    fetch = model.LINE_WORDS + FETCH_EXTRA + first.misses
-    output = model.LINE_WORDS + OUTPUT_EXTRA + second.misses
-    return fetch + PIPELINE_EXTRA + output + WARP_RESTART
+def loop_cycles(previous, line):
+    """Shortest time for two lines allowed by the plane-buffer loop at 8 lanes.
+
+    Warp line y may start once the output of line y-2 has run EARLY_START enabled cycles, and its own output
+    starts after its fetch and the pipeline. The misses of line y-1 hold the count, those of line y the fetch.
+    """
+    early = EARLY_START + START_DELAY + previous.misses
+    warp_to_output = model.LINE_WORDS + FETCH_EXTRA + PIPELINE_EXTRA + line.misses
+    return early + warp_to_output
+
+
+def coverage_line_cycles(counts, line):
+    """Output line y follows the coverage of line y+1, which the misses of warp line y hold."""
+    return counts[line + 1].coverage_cycles + counts[line].misses
 
 
 def predicted_line_cycles(counts, line):
-    """Mean time of two lines from the loop, or the coverage's own time where that is longer (8 lanes)."""
+    """Line time from the coverage's period (8 lanes), checked against the plane-buffer loop."""
     if counts[line].groups != model.LINE_WORDS:
-        raise ValueError("the loop and coverage costs are those of 8 lanes")
-    loop = (loop_cycles(counts[line - 1], counts[line]) + loop_cycles(counts[line], counts[line - 1])) / 4
-    return max(loop, counts[line + 1].coverage_cycles)
+        raise ValueError("the coverage and loop costs are those of 8 lanes")
+    cycles = coverage_line_cycles(counts, line)
+    pair = coverage_line_cycles(counts, line - 1) + cycles
+    if loop_cycles(counts[line - 1], counts[line]) > pair:
+        raise ValueError(f"line {line}: the plane-buffer loop needs more than the coverage's {pair} cycles for "
+                         f"lines {line - 1} and {line}")
+    return cycles
 
 
 def main():
@@ -274,7 +290,7 @@ def main():
     counts = count_case(case)
     last = arguments.last if arguments.last is not None else len(counts) - 3
 
-    # The loop and coverage costs are those of 8 lanes, so other lane counts get the counts alone.
+    # The coverage and loop costs are those of 8 lanes, so other lane counts get the counts alone.
     predict = case.lanes == 8
     print(f"{arguments.case}, LANES {case.lanes}")
     print(" line  misses  walk stalls  extra passes  records read  coverage  predicted  miss groups")

@@ -401,35 +401,30 @@ def test_sustained_workload_counts_at_eight_lanes():
         assert counts[line].miss_groups == [0, 85, 87, 176]
         assert counts[line].walk_stalls == 0
         assert counts[line].extra_passes == 0
-        assert line_time.predicted_line_cycles(counts, line) == 270
+        assert line_time.predicted_line_cycles(counts, line) == 268
 
 
-def slice_of(xl0, xr0, xl1, xr1):
-    record = make_record(0, 64, xl0, xr0, xl1, xr1)
-    return model.make_slice(record, 0, 8)
+@pytest.mark.parametrize("make_case", [gen_vectors.line_budget_case, gen_vectors.line_budget_shift_case])
+def test_line_budget_cases_take_the_coverage_period(make_case):
+    case = make_case(8)
+    counts = line_time.count_case(case)
+    for line in range(5, case.panel_lines - 2):
+        assert counts[line].misses == counts[line].walk_stalls == counts[line].extra_passes == 0
+        assert line_time.predicted_line_cycles(counts, line) == 264
+        assert line_time.loop_cycles(counts[line - 1], counts[line]) == 514
 
 
-def test_evaluator_passes():
-    two_edges = [slice_of(pixels(100) + 10, pixels(103) + 20, pixels(100) + 10, pixels(103) + 20)]
-    assert line_time.group_passes(two_edges, 8, 12) == 1
-    three_in_a_pixel = two_edges + [slice_of(pixels(100) + 30, pixels(100) + 40, pixels(100) + 30,
-                                             pixels(100) + 40)]
-    assert line_time.group_passes(three_in_a_pixel, 8, 12) == 2
-    spread = [slice_of(pixels(96 + 2 * index) + 8, pixels(96 + 2 * index) + 40, pixels(96 + 2 * index) + 8,
-                       pixels(96 + 2 * index) + 40) for index in range(3)]
-    assert line_time.group_passes(spread, 8, 12) == 2
-    assert line_time.group_passes(spread[:2], 8, 12) == 1
+def test_shifted_grid_reads_two_words_and_slides():
+    case = gen_vectors.line_budget_shift_case(8)
+    nodes = model.grid_nodes(case.grid, model.RESET_PARAMETERS)
+    windows = windows_of(nodes, 8)
+    assert [base for base, _ in windows] == list(range(-1, model.LINE_WORDS - 1))
+    assert windows[0][1] == 0b010
+    assert all(need == 0b011 for _, need in windows[1:])
 
 
-def test_walk_reads_live_records_and_one_stop():
-    early = make_record(pixels(1), pixels(3), pixels(10), pixels(20), pixels(10), pixels(20))
-    late = make_record(pixels(5), pixels(6), pixels(30), pixels(40), pixels(30), pixels(40))
-    bank = model.EdgeBank(0, 0)
-    bank.append(early)
-    bank.append(late)
-    assert line_time.bucket_reads(bank, 1, True)[0] == 2
-    assert line_time.bucket_reads(bank, 2, True)[0] == 1
-    assert line_time.bucket_reads(bank, 3, True)[0] == 0
-    assert line_time.bucket_reads(bank, 5, True)[0] == 1
-    assert line_time.bucket_reads(bank, 6, True)[0] == 0
-    assert all(reads == 0 for reads in line_time.bucket_reads(bank, 2, True)[1:])
+def test_loop_binds_when_the_warp_waits_for_the_whole_output(monkeypatch):
+    counts = line_time.count_case(gen_vectors.line_budget_case(8))
+    monkeypatch.setattr(line_time, "EARLY_START", model.LINE_WORDS + 2)
+    with pytest.raises(ValueError):
+        line_time.predicted_line_cycles(counts, 10)

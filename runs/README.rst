@@ -99,8 +99,8 @@ violation count. Each run has its own record.
      - 0 (router), 0 (deck)
      - 1,683,756
    * - R10
-     - uncommitted
-     - bench at 8 lanes, ``line_budget`` fails; line time 270 counted and measured
+     - a335ad1, line budget fixed by 19f69a4
+     - bench, coverage and mutants at 8 lanes; line time 268 counted and measured (270 before the fix)
      - \-
      - \-
      - \-

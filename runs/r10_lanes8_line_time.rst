@@ -52,8 +52,42 @@ The apply at line 20 restarts the warp's interpolator, and warp line 20 takes 27
 That delays one of the two interleaved chains and moves the split for the rest of the panel, so every
 other line then takes 272 cycles against the limit of 268. The case data does not cause it: any parameter
 apply, and any stall, moves the split. With 4 lanes the output needs 258 of 520 cycles and the loop never
-binds. Neither the RTL nor the locked testbench was changed. The failure stays open for a decision on
-the RTL or on the check.
+binds. Neither the RTL nor the locked testbench was changed in this run.
+
+Fix
+---
+
+Commit 19f69a4 changed the sequencer at 8 lanes alone (see "Sequencer" in the note "Unit pipelines"). Warp
+line ``y`` may now also start once the output of line ``y-2`` has run 240 enabled cycles, because the corner
+turn's first write of line ``y`` then still lands after the last read of line ``y-2`` from the single-port
+plane buffer. The loop then allows two lines in 514 cycles, so it no longer sets the pace, and the coverage
+does at 264 cycles a line plus its misses and stalls. With 4 lanes the sequencer keeps the old condition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run, 8 lanes
+     - Before 19f69a4
+     - After
+   * - ``workload``, mean over lines 5 to 69
+     - 269.91 (264 to 276), ``FIGURE line_cycles 270``
+     - 268.02 (268 to 269), ``FIGURE line_cycles 269``
+   * - ``line_budget``, lines 5 to 39 without the apply
+     - 264 and 268, then 260 and 272, fails at line 22
+     - 264, and 260 at line 21, passes
+   * - ``line_budget``, apply line 20 (left out)
+     - 281
+     - 277
+   * - ``line_budget_shift`` (new), lines 5 to 39 without the apply
+     - \-
+     - at most 264, passes
+   * - Bench runs passed
+     - 10 of 11
+     - 12 of 12
+
+The model now predicts each line from the coverage's period, 256 + 8 cycles plus walk stalls, further
+passes and the misses of the warp line, and checks that the loop leaves that time free. It gives 268.0
+cycles a line on ``workload_lanes8`` and 264 on both line budget cases, as the bench measured.
 
 Counts and line time
 --------------------
@@ -84,9 +118,12 @@ crossings of each lane. On ``workload_lanes8`` it gives, for every line from 5 t
    * - Coverage line, start to done
      - 267
      - 267
-   * - Line time
+   * - Line time, loop before 19f69a4
      - 270.0
      - 269.91 mean
+   * - Line time, coverage after 19f69a4
+     - 268.0
+     - 268.02 mean
 
 The miss at group 0 comes from the line start, before which the fetch cannot read for the line, and the
 others from the two places where dx crosses zero upward and the window jumps by two words. Each miss costs
@@ -99,45 +136,92 @@ line.
 
    * - Line time, 8 lanes
      - Plan budget
-     - Counted on ``workload_lanes8``
+     - Counted on ``workload_lanes8``, before 19f69a4
+     - After 19f69a4
    * - Groups of 8 pixels
      - 256
      - 256
-   * - Plane-buffer loop, bank rotation and line handshake
+     - 256
+   * - Bank rotation and line handshake (before 19f69a4 with the plane-buffer loop)
      - 4
      - 10
+     - 8
    * - List walk stalls
      - 8
+     - 0
      - 0
    * - Extra cycles for crossed pixels
      - 6
      - 0
+     - 0
    * - Window misses
      - 6
+     - 4
      - 4
    * - Total
      - 280
      - 270
+     - 268
 
-The fetch therefore fits the budget of 280 cycles with 10 to spare, and the specification's section "Line
-time" now has this table beside the four-lane one. The clamp window is three strip words a row from the
+The fetch therefore fits the budget of 280 cycles, with 10 to spare before the fix and 12 after it, and
+the specification's section "Line time" now has this table beside the four-lane one. The clamp window is three strip words a row from the
 word of the leftmost source at both lane counts, which the RTL does.
+
+Shifted-grid case and sign-off
+------------------------------
+
+With the bench passing, sign-off ran coverage and mutants at the level. Mutant 17 survived
+(``warp_fetch``, the ``tag_valid_q`` term of ``present[2][1]`` stuck at 0). It predicts a miss for every
+group that needs word 1 of its window, which doubles the workload's line time (520.06 cycles a line) while
+every word matches, and no run bounded the line time with a grid that needs a second word. The new 8-lane
+case ``line_budget_shift`` has the records and switch of ``line_budget`` over a grid that moves every
+source 2.5 pixels to the left. Its run passes on the RTL with the same line times as ``line_budget``
+(264 cycles a line, 277 at the apply and 260 at line 21), and fails on a copy of ``warp_fetch.sv`` with that
+term stuck at 0::
+
+    BENCH FAIL: line 5 took 520 cycles, the budget without crossings and misses is 268 (line_budget, 227148.0 ns)
+
+The level's bench now has 12 runs, and sign-off
+(``signoff run signoff/windward_x8.toml -j 6 --only lock,design,bench,coverage,mutants``) gave::
+
+    PASS  bench        16 of 16 items passed, 48 s
+    PASS  coverage     3 of 3 items passed, 52 s
+    PASS  mutants      2 of 2 items passed, 451 s
+            note: survivor 10 (all): rtl/coverage_walk.sv:341: ... u_coverage.u_walk.stop_found_q
+            note: survivor 31 (all): rtl/coverage_slot.sv:70: ... g_edge[1].clear_lanes (Yosys's $ge, pin B, bit 1 of 4)
+    figures: bench_lanes=8 bench_line_cycles=269
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Lines covered
+     - 99.30% (1983 of 1997)
+   * - Branches covered
+     - 98.60% (772 of 783)
+   * - Mutants caught, all modules
+     - 28 of 30 (93.3%), one more proved equivalent and one set aside by rule
+   * - Mutants caught, control logic
+     - 20 of 20
+   * - Simulation time of the 12 runs
+     - 9.7 s
+
+Mutant 17 is now caught by the ``line_budget_shift`` run. The survivors 10 and 31 change the same sites
+as survivors 11 and 30 of the four-lane level, and the specification's section "Surviving mutants" shows
+why they change no output at 8 lanes either.
 
 What failed or went unchecked
 -----------------------------
 
-- The ``line_budget`` run at 8 lanes fails, as above.
-- Coverage and mutants at this level did not run. Sign-off stops them because the ``line_budget`` run
-  fails with no mutant on
-  (``signoff run signoff/windward_x8.toml -j 6 --only lock,design,bench,coverage,mutants``). A trial from a
-  copy of the repository whose design file leaves that run out gave 99.30% of lines and 98.59% of
-  branches, and 27 of 30 mutants with 20 of 20 in control logic. The survivors were the apply stuck at 1
-  in the sequencer, which the ``line_budget`` run catches with 4 lanes, and the same two sites in
-  ``coverage_walk`` and ``coverage_slot`` that survive with 4 lanes. Their equivalence at 8 lanes was not
-  shown. These figures are not the level's.
-- The model's loop costs (3, 14, 2 and 1 cycles) and the slice setup's 11 cycles are taken from the trace
-  and matched to the RTL's stages, not derived gate by gate. The model leaves out the extra rounds where
-  the slices of a group share a cell column, the waits of the copy pass and the limit of 24 cells, and it
-  follows the fetch with the loader always ready and empty window stages at each line start.
+- Before commit 19f69a4 the ``line_budget`` run at 8 lanes failed, as above. It passes since.
+- The model's loop and fetch costs (240 + 1, 3 and 14 cycles), the coverage's 7 + 1 cycles of handshake
+  and the slice setup's 11 cycles are taken from the trace and matched to the RTL's stages, not derived
+  gate by gate. The model leaves out the extra rounds where the slices of a group share a cell column, the
+  waits of the copy pass, the limit of 24 cells and the interpolator restart of an apply (277 and 260
+  cycles at lines 20 and 21 of both line budget cases against its 264), and it follows the fetch with the
+  loader always ready and empty window stages at each line start.
+- The equivalence of survivors 10 and 31 rests on the argument in the specification. The sign-off's own
+  proof gave no answer on them within its time limit.
 - The 4-lane cases are unchanged, and ``python3 model/gen_vectors.py --check`` passes on all of them and
-  on the new folder.
+  on the 8-lane folder.
