@@ -57,17 +57,19 @@ proc advance_macro_clocks {advance} {
 
 # The same move, judged by the arrival at the macro pin itself once it hangs on each candidate net, with the wire to
 # it estimated. A net high in a wide tree can have a driver on time and a long wire to the macro, which left one
-# macro clocked after its capture register.
-proc advance_macro_clocks_measured {advance} {
+# macro clocked after its capture register. Only drivers within reach (um) of the clock pin are candidates, because
+# a longer wire breaks the macro's clock slew limit, and the clock port's own net never is.
+proc advance_macro_clocks_measured {advance reach} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     foreach macro [find_macros] {
         set name [$macro getName]
         set target [expr {[capture_arrival $macro] - $advance}]
         set clock_pin [$macro findITerm A_CLK]
         set old_net [$clock_pin getNet]
+        lassign [$clock_pin getAvgXY] found pin_x pin_y
         set candidates {}
         set net $old_net
         for {set depth 0} {$depth < 32} {incr depth} {
-            lappend candidates $net
             set driver ""
             foreach iterm [$net getITerms] {
                 if {[$iterm isOutputSignal]} {
@@ -76,6 +78,10 @@ proc advance_macro_clocks_measured {advance} {
             }
             if {$driver eq ""} {
                 break
+            }
+            lassign [$driver getAvgXY] found driver_x driver_y
+            if {$net eq $old_net || abs($driver_x - $pin_x) + abs($driver_y - $pin_y) <= $reach * $dbu} {
+                lappend candidates $net
             }
             set input [[$driver getInst] findITerm A]
             if {$input eq "NULL" || [$input getNet] eq "NULL"} {

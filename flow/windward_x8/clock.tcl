@@ -16,7 +16,7 @@ estimate_parasitics -placement
 # EARLY MACRO CLOCKS
 # A read takes up to 5.5 ns of the 6.45 ns cycle, so every SRAM is clocked about 0.4 ns ahead of its own capture
 # register. Each candidate net is judged at the macro pin, because the wider tree has long wires high up.
-advance_macro_clocks_measured $macro_clock_advance
+advance_macro_clocks_measured $macro_clock_advance $macro_clock_reach
 
 # CONSTRAINTS AFTER THE TREE
 # Port delays count from the mean clock arrival, which exists only once the tree is built.

@@ -106,6 +106,7 @@ set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
 set clock_cluster_size 8
 set macro_clock_advance 0.4
+set macro_clock_reach 400.0
 
 # TIMING REPAIR
 set setup_margin 0.0
