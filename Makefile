@@ -169,11 +169,13 @@ model:
 
 # SIGN-OFF
 # The whole sign-off on the final layout, then the project's own checks, the hand-off views and the timing under
-# both cell Liberty revisions. Without a LEVEL on the command line, make signoff runs every level in turn.
+# both cell Liberty revisions, which run whatever the verdict. Without a LEVEL on the command line, make signoff
+# runs every level in turn. SIGNOFF_FLAGS=--record renews the level's row of runs/signoff.csv.
 SIGNOFF_WHOLE_JOBS ?= 12
+SIGNOFF_FLAGS ?=
 .PHONY: level-signoff
 level-signoff: synth flow
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_WHOLE_JOBS) --out $(SIGNOFF_OUT); status=$$?; \
+	status=0; $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=$$?; \
 	    $(MAKE) checks check-floorplan equiv views timing-revisions && exit $$status
 
 ifeq ($(origin LEVEL),command line)
@@ -213,7 +215,7 @@ $(foreach level,$(LEVELS),$(foreach target,$(LEVEL_TARGETS),$(eval $(call level_
 SIGNOFF_JOBS ?= 8
 CI_LAYOUT_CHECKS = sdc,constrained,exceptions,placement,macros,grid,routing,antenna,parasitics,slack
 CI_TARGETS_windward = rtl-lint ci-bench ci-flow ci-layout check-floorplan check-floorplan-bad ci-early ci-checks equiv
-CI_TARGETS_windward_x8 = rtl-lint ci-bench synth ci-early
+CI_TARGETS_windward_x8 = $(CI_TARGETS_windward)
 
 .PHONY: ci-level
 ci: tool-versions ci-model $(addprefix ci-,$(LEVELS))
