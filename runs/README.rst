@@ -107,3 +107,21 @@ violation count. Each run has its own record.
      - \-
      - \-
      - \-
+   * - R11
+     - 163235f, ``windward_x8``
+     - trial netlist and trial pass at 8 lanes, outline fixed from its routed area
+     - +0.041 (flow)
+     - 0
+     - +0.065 (flow)
+     - 713 edges, free tracks
+     - 0 (router)
+     - 2,182,406
+   * - R12
+     - 19f69a4, ``windward_x8``
+     - first full pass at the fixed outline, RTL freeze; sign-off fails one clock slew and the record
+     - +0.377 (sign-off)
+     - 0
+     - +0.110
+     - 255 edges, free tracks
+     - 0 (router), 0 (deck)
+     - 2,196,054
