@@ -98,6 +98,15 @@ violation count. Each run has its own record.
      - \-
      - 0 (router), 0 (deck)
      - 1,683,756
+   * - R09
+     - 694f505, clean checkout
+     - the kit's extra DRC rule sets on release 1.1, all six sets
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 (deck, extra sets)
+     - 1,683,756
    * - R10
      - a335ad1, line budget fixed by 19f69a4
      - bench, coverage and mutants at 8 lanes; line time 268 counted and measured (270 before the fix)

@@ -43,7 +43,7 @@ block.
 | Routing on Metal1 to Metal5 | no violation | 0 router violations, antennas clean | R08 sign-off |
 | LVS | clean | passed | R08 sign-off |
 | DRC, main rules | clean | 0 markers | R08 sign-off |
-| DRC, the kit's extra rule sets | clean | not run on release 1.1 (stopped, see R08); 0 markers in all six sets on release 1.0 | R05, own run |
+| DRC, the kit's extra rule sets | clean | 0 markers in all six sets | R09, `make signoff-drc-extra` on the release 1.1 layout |
 | Coverage | 90% of lines and branches | 99.30% and 98.59% | R08 sign-off |
 | Mutants | 85% and 70% | 28 of 30 and 20 of 20; survivors 11 and 30 argued equivalent | R08 sign-off |
 | Equivalence of the last netlist with the RTL | proved | the sign-off proves the final netlist against the synthesized one; `make equiv` proves synthesis against the RTL and the final netlist against synthesis | R08 |
@@ -59,8 +59,8 @@ extraction; the read-back also checks the LEF's antenna figures; an assertion ho
 indices in range; and every synthesis and layout warning is listed with its disposition in
 [tools/warnings.rst](tools/warnings.rst). Open: mutants 11 and 30, which we argue change no output but which
 the sign-off's prover does not decide; the `rtl` check, which rests 984 of 42,655 compare points on random
-cycles rather than a proof; the kit's extra DRC rule sets, which were not run to the end on this layout;
-and the chip's antenna check at the pins with the least margin (see the integration notes).
+cycles rather than a proof; and the chip's antenna check at the pins with the least margin (see the
+integration notes). The kit's extra DRC rule sets found no marker on this layout (run R09).
 
 ## Building and testing
 
