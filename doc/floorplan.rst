@@ -325,6 +325,13 @@ joins the north row, west of the strip banks.
 - The south window with ``clk``, ``rst_n`` and ``plane_ready`` is centred at x = 1.908 mm, so the clock
   trunk and ``ready_q`` reach both ends within 1.91 mm along the edge, and within 3.2 mm with the band's
   height, against about 1.8 mm in ``windward``.
+- Measured on the final layout of run R13 (``make paths``), the seven regional enable copies reach their
+  loads within 2.20 mm of wire distance (mean 0.27 mm), against 2.27 mm (mean 0.60 mm) in ``windward``, and
+  the path from each copy to its clock gates keeps 1.99 ns of slack and to its macro enables 2.29 ns. The
+  strip capture registers reach the fetch's window registers within 1.75 mm (mean 0.87 mm), against 1.58 mm
+  (mean 0.81 mm) in ``windward``, with 0.30 ns of slack from the window words to the lane selects. The
+  plan's 0.8 mm holds for the mean, not for the farthest bit, because the fetch's slots stand in the middle of
+  the strip banks' 1.58 mm.
 - In the trial pass the grid memory stood in the middle band at the east edge, as in ``windward``. It
   split the eight warp lanes, and global routing found 713 overfull gcell edges around its west edge, where
   the lane selects of lanes 5 to 7 failed by up to 0.36 ns. The interpolator reads it once per 64 pixels,

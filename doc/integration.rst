@@ -334,6 +334,17 @@ What the models leave out or estimate:
 - The cells' timing comes from the platform's copy of the kit's Liberty (revision 0.1.3), which sign-off
   reads. Under revision 0.1.4 the block reads about 0.2 ns slower at slow (see "Cell Liberty revision").
 
+Eight-lane derivative
+---------------------
+
+A controller that needs a line every 280 cycles takes ``windward_x8``, the same RTL with 8 lanes in an outline
+of its own (die 3816.00 x 1288.98 um). It keeps the cell name ``windward``, every port, the pin order, the
+clocks, the modes and the port budgets of ``windward``, so the chip sees the same interface on a wider
+footprint. Its ``ID`` register reads 0x57524408, against 0x57524404. A chip carries one of the two.
+``make LEVEL=windward_x8 views`` writes its views into ``build/windward_x8/views``, under the same file
+names. They come from the derivative's first full pass and are not a release: the derivative's closure and
+its release, with the read-back of its views, are still to come.
+
 Open items
 ----------
 

@@ -504,6 +504,25 @@ of run R03 and the 794,933 um2 of the nine macros at 62% utilization and 3:1:
 A macro row needs 3307.92 um, so the rows fit with about 150 um to spare, and the floorplan of the plan
 stands without change.
 
+The eight-lane derivative ``windward_x8`` has a freeze of its own. Its first synthesis gave 115,035 cells and
+15,823 registers. Its trial pass (run R11) routed 2,182,406 um2 of cells, which at 62% and 3:1 fixed its
+outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Core area, (2,182,406 + 794,933) / 0.62
+     - 4,802,160 um2, rounded up to 3795.84 x 1266.30 um
+   * - Core, width by height
+     - 3795.84 x 1266.30 um (7,908 sites, 335 rows)
+   * - Die, with the same margins
+     - 3816.00 x 1288.98 um (4,918,748 um2)
+
+Its RTL is frozen from commit 19f69a4 on, the commit of its first full pass (run R12). The rule for later
+changes is the same as for ``windward``, and a change must also leave the windward netlist unchanged.
+
 Verification
 ------------
 

@@ -134,3 +134,12 @@ violation count. Each run has its own record.
      - 255 edges, free tracks
      - 0 (router), 0 (deck)
      - 2,196,054
+   * - R13
+     - a168ec5, ``windward_x8``
+     - macro clock pins within reach; whole sign-off passes, own checks, equivalence, views, first record
+     - +0.361 (sign-off)
+     - 0
+     - +0.109
+     - 262 edges, free tracks
+     - 0 (router), 0 (deck)
+     - 2,189,701

@@ -62,16 +62,59 @@ the sign-off's prover does not decide; the `rtl` check, which rests 984 of 42,65
 cycles rather than a proof; and the chip's antenna check at the pins with the least margin (see the
 integration notes). The kit's extra DRC rule sets found no marker on this layout (run R09).
 
+## Eight-lane derivative `windward_x8`
+
+`windward_x8` is the same RTL with eight lanes (`WINDWARD_LANES=8`, set by
+[designs/windward_x8.json](designs/windward_x8.json)) in an outline of its own, for a controller that needs a
+line every 280 cycles. It keeps the cell name `windward`, every port and the pin order; its `ID` register
+reads 0x57524408. It has passed its first full pass at the fixed outline and its RTL is frozen (commit
+19f69a4); closure and a release are still to come, so it is not a release. The figures come from run R13,
+`make LEVEL=windward_x8 signoff SIGNOFF_FLAGS=--record` on commit a168ec5 (final DEF sha256 bffc9bf8), which
+ended in:
+
+    SIGNOFF PASS windward_x8: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+That run wrote the level's first row of `runs/signoff.csv`, so its own record check was not compared. The
+first full pass before it (R12, commit 19f69a4) failed one clock slew at an SRAM clock pin, which R13's flow
+fix removed. Its layout is in [doc/windward_x8_layout.png](doc/windward_x8_layout.png).
+
+| Target (specification and locked limits) | Limit | Measured | Source |
+|---|---|---|---|
+| Lanes | 8 | 8 | R13 sign-off |
+| Line time on `workload_lanes8` | 280 cycles | 269 cycles (ratio 0.961) | R13 sign-off, R10 |
+| Setup, functional, slow / typical / fast | 6.45 ns | +0.361 / +2.146 / +2.519 ns | R13 sign-off |
+| Hold, functional, fast / slow | 0.05 ns uncertainty | +0.109 / +0.304 ns | R13 sign-off |
+| Scan shift at 25 MHz, setup and hold | | +17.46 ns, +0.109 ns | R13 sign-off |
+| Clock skew, port skew | | 0.222 ns, 0.096 ns | R13 sign-off |
+| Cells | at most 280,000 | 115,035 synthesized, 138,246 placed | R13 sign-off |
+| Utilization, outline | 62% at freeze, 3:1 | 62.09%; core 3795.84 x 1266.30 um, die 3816.00 x 1288.98 um (4,918,748 um2) | R13 sign-off |
+| Static IR drop | 3% per rail | 0.087% (1.05 mV) | R13 sign-off |
+| Coverage, mutants | 90%; 85% and 70% | 99.30% and 98.60%; 28 of 30 and 20 of 20 | R13 sign-off |
+| DRC (main rules), LVS, routing | clean | 0 markers, clean, 0 router violations | R13 sign-off |
+| Power on the workload | reported | 118.1 mW | R13 sign-off |
+| Windward unchanged | same netlist and layout | netlist proved equal to release 1.1's and the same byte for byte; final DEF ea03f5d3 | `make equiv-release`, `make flow` |
+
+Open for the derivative: the hand-off views are written but not read back and not released; the kit's extra
+DRC rule sets were not run on its layout; the die area is not yet among its locked limits; mutants 10 and 31
+(the four-lane 11 and 30 at the same sites) survive undecided; and the `rtl` check rests 1,623 of 49,927
+compare points on random cycles.
+
 ## Building and testing
 
-The test command is `make ci`, which `.ci/run` calls. It runs the RTL lint, the model's tests, the
-sign-off's lock, design, bench and mutant checks, synthesis and the layout flow through routing, the
-sign-off's constraint, placement, routing and timing checks on the routed database, the early check on
-the placed DEF, the floorplan check and its bad case, the project's own checks and equivalence.
+The test command is `make ci`, which `.ci/run` calls. It runs the model's tests and then, for each level,
+the RTL lint, the sign-off's lock, design, bench, coverage and mutant checks, synthesis and the layout flow
+through routing, the sign-off's constraint, placement, routing and timing checks on the routed database, the
+early check on the placed DEF, the floorplan check and its bad case, the project's own checks and
+equivalence.
+
+Every target works on one level, `LEVEL=windward` (the default) or `LEVEL=windward_x8`, and
+`LEVEL-target` does the same (`make windward_x8-flow`). Each level has its own build folder (`build/` and
+`build/windward_x8/`), its own flow files in `flow/LEVEL/` over the shared `flow/lib/`, and its own sign-off
+configuration in `signoff/LEVEL.toml`.
 
 | Target | What it does |
 |---|---|
-| `make sim` | The ten testbench runs in the four-state simulator |
+| `make sim` | The testbench runs of the level in the four-state simulator |
 | `make synth` | Synthesis into `build/synth` |
 | `make flow` | Floorplan, placement, clock trees, routing, ECO and final stage into `build/flow` |
 | `make views` | GDS, LEF, Liberty of each mode at slow and fast, netlist, SPEF, SDC by mode, pin order and sign-off excerpt into `build/views` |
@@ -80,7 +123,9 @@ the placed DEF, the floorplan check and its bad case, the project's own checks a
 | `make equiv` | Equivalence of the last netlist of the flow with the RTL |
 | `make checks` | The project's own checks: reset X, scan shift, utilization, clock trees |
 | `make check-floorplan` | The floorplan check on the placed DEF: outline, macros, well keep-outs, pin order, scan |
-| `make signoff` | Everything from a clean checkout to GDS, the whole sign-off, then the project's checks, equivalence and the views (outside CI) |
+| `make signoff` | Every level from a clean checkout to GDS, the whole sign-off, then the project's checks, equivalence and the views (outside CI) |
+| `make paths` | The worst path of each class that the lane count stretches, and the reach of the enables, on a stage's database |
+| `make equiv-release` | Synthesizes release 1.1 again from its commit and proves the windward netlist equal to it |
 | `make signoff-drc-extra` | The kit's extra DRC rule sets on the final layout, in a run of their own (outside CI) |
 | `make model` | Regenerates the testbench vectors in `tests/cases` from the reference model |
 
