@@ -330,8 +330,9 @@ joins the north row, west of the strip banks.
   the path from each copy to its clock gates keeps 1.99 ns of slack and to its macro enables 2.29 ns. The
   strip capture registers reach the fetch's window registers within 1.75 mm (mean 0.87 mm), against 1.58 mm
   (mean 0.81 mm) in ``windward``, with 0.30 ns of slack from the window words to the lane selects. The
-  plan's 0.8 mm holds for the mean, not for the farthest bit, because the fetch's slots stand in the middle of
-  the strip banks' 1.58 mm.
+  plan's 0.8 mm holds for the mean, not for the farthest bit: the fetch's window registers were placed between
+  x = 2.99 and 3.69 mm, so the west strip banks' farthest bits lie about 1 mm west of them and 0.6 mm across
+  the band.
 - In the trial pass the grid memory stood in the middle band at the east edge, as in ``windward``. It
   split the eight warp lanes, and global routing found 713 overfull gcell edges around its west edge, where
   the lane selects of lanes 5 to 7 failed by up to 0.36 ns. The interpolator reads it once per 64 pixels,
