@@ -141,6 +141,11 @@ Miss   1       ``miss_q``                                the group due at the la
   waits for a read. The dose gets the pixels with ``warp_valid``, ``warp_first``, ``warp_last`` and the apply,
   and has no ready.
 
+With 8 lanes the same stages serve, with no select stage added. A select stage would take a cycle of every lane
+and move the miss prediction one stage earlier. At 8 lanes the lane select read -0.190 ns at placement before
+setup repair (run R11) and met in every routed layout of the derivative (+0.156 ns in run R13), so the stage was
+left out. The ``backpressure`` runs at 8 lanes hold within three cycles as at 4.
+
 Dose
 ----
 
