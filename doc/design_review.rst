@@ -135,7 +135,7 @@ Bench runs are named as in ``designs/windward_x8.json``.
      - The cell stays ``windward`` in every netlist, layout and view. The views go to a folder of the
        level's name, and the ID register tells the blocks apart. ``LANES`` takes its default from
        ``WINDWARD_LANES``, which only the derivative's design file sets.
-     - The derivative's sign-off run (R12) with the locked testbench on the RTL and both netlists.
+     - The derivative's sign-off runs (R12, R13) with the locked testbench on the RTL and both netlists.
        ``make equiv-release`` proves the windward netlist equal to release 1.1's (it is also the same byte
        for byte), and the windward flow gives release 1.1's final DEF.
    * - DR-13
@@ -145,7 +145,7 @@ Bench runs are named as in ``designs/windward_x8.json``.
      - A trial on the derivative's outline traces each of these path classes at every stage and fixes in
        the RTL, on 8 lanes alone, what fails. The lane select met after routing, so no select stage was
        added and the miss prediction keeps its place.
-     - ``make paths`` in R11 and R12 (placed WNS -0.190 ns, 2.9% of the period, in the lane select), the
+     - ``make paths`` in R11 to R13 (placed WNS -0.190 ns, 2.9% of the period, in the lane select), the
        ``backpressure`` runs at 8 lanes, and the windward equivalence proof.
    * - DR-14
      - The four-lane line budget does not carry to 8 lanes: misses where dx crosses zero upward, half the
@@ -161,8 +161,8 @@ Bench runs are named as in ``designs/windward_x8.json``.
      - medium
      - The outline is fixed from the routed area of the trial pass at 62% and 3:1, and the first full pass
        runs on it. The utilization and floorplan checks take the derivative's settings.
-     - ``check_utilization`` and ``check_floorplan`` at the derivative's settings in R12; the die area of
-       R11 and R12 for the limits.
+     - ``check_utilization`` (62.09%) and ``check_floorplan`` at the derivative's settings in R13; the die
+       area of R12 and R13 for the limits.
    * - DR-16
      - The rows of ``windward`` on the wider core leave the south window off centre and the east end with
        no strip bank, 2 mm from the warp's window.
@@ -170,5 +170,5 @@ Bench runs are named as in ``designs/windward_x8.json``.
      - The strip banks stand flush with the east edge, the south window is centred, and the grid memory
        moves to the north row. ``doc/floorplan.rst`` derives the rows and measures the reach of the enables
        and the capture registers.
-     - The floorplan check and its bad case at the derivative's settings, and the placed timing of the
-       window and capture paths in R11 and R12.
+     - The floorplan check and its bad case at the derivative's settings, and the timing of the window and
+       capture paths in R11 to R13.
