@@ -67,8 +67,8 @@ integration notes). The kit's extra DRC rule sets found no marker on this layout
 `windward_x8` is the same RTL with eight lanes (`WINDWARD_LANES=8`, set by
 [designs/windward_x8.json](designs/windward_x8.json)) in an outline of its own, for a controller that needs a
 line every 280 cycles. It keeps the cell name `windward`, every port and the pin order; its `ID` register
-reads 0x57524408. It has passed its first full pass at the fixed outline and its RTL is frozen (commit
-19f69a4); closure and a release are still to come, so it is not a release. The figures come from run R13,
+reads 0x57524408. It has had its first full pass at the fixed outline, and its RTL is frozen from commit
+19f69a4 on. Closure and a release are still to come, so it is not a release. The figures come from run R13,
 `make LEVEL=windward_x8 signoff SIGNOFF_FLAGS=--record` on commit a168ec5 (final DEF sha256 bffc9bf8), which
 ended in:
 
@@ -82,7 +82,7 @@ fix removed. Its layout is in [doc/windward_x8_layout.png](doc/windward_x8_layou
 |---|---|---|---|
 | Lanes | 8 | 8 | R13 sign-off |
 | Line time on `workload_lanes8` | 280 cycles | 269 cycles (ratio 0.961) | R13 sign-off, R10 |
-| Setup, functional, slow / typical / fast | 6.45 ns | +0.361 / +2.146 / +2.519 ns | R13 sign-off |
+| Setup, functional, slow / typical / fast | 6.45 ns | +0.361 / +2.146 / +2.519 ns; +0.199 ns at slow under the kit's cell Liberty 0.1.4 | R13 sign-off; `make timing-revisions` |
 | Hold, functional, fast / slow | 0.05 ns uncertainty | +0.109 / +0.304 ns | R13 sign-off |
 | Scan shift at 25 MHz, setup and hold | | +17.46 ns, +0.109 ns | R13 sign-off |
 | Clock skew, port skew | | 0.222 ns, 0.096 ns | R13 sign-off |
@@ -92,7 +92,7 @@ fix removed. Its layout is in [doc/windward_x8_layout.png](doc/windward_x8_layou
 | Coverage, mutants | 90%; 85% and 70% | 99.30% and 98.60%; 28 of 30 and 20 of 20 | R13 sign-off |
 | DRC (main rules), LVS, routing | clean | 0 markers, clean, 0 router violations | R13 sign-off |
 | Power on the workload | reported | 118.1 mW | R13 sign-off |
-| Windward unchanged | same netlist and layout | netlist proved equal to release 1.1's and the same byte for byte; final DEF ea03f5d3 | `make equiv-release`, `make flow` |
+| Windward unchanged | same netlist and layout | netlist proved equal to release 1.1's and the same byte for byte; final DEF ea03f5d3, also in a clean checkout | `make equiv-release`, `make flow` |
 
 Open for the derivative: the hand-off views are written but not read back and not released; the kit's extra
 DRC rule sets were not run on its layout; the die area is not yet among its locked limits; mutants 10 and 31
