@@ -109,6 +109,12 @@ select +0.296, miss prediction +2.598, regional enables to the clock gates +1.99
 regional enables reach their loads within 2,198 um (mean 274 um), and the strip capture registers within
 1,752 um (mean 871 um).
 
+The CI dry run of this layout later found that the floorplan check had read only the first line of a
+setting that spans two lines, so it had not held the south window of ``windward_x8`` to the core's centre;
+its bad case with ``clk`` moved 200 um west then passed unnamed. The check now joins such lines and fails on a
+line it cannot read, and on this layout it passes again with the centred window held
+(``check_floorplan: PASS (0 violations)``), while its bad case names the moved pin.
+
 Not run: the read-back of the derivative's views, the kit's extra DRC rule sets on its layout, and the
 typical-corner timing under the kit's cell Liberty 0.1.4. The ``rtl`` check rests 1,623 of 49,927 compare
 points on random cycles.

@@ -14,11 +14,17 @@ ROUTING_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1",
 
 
 def read_settings(path):
-    script = f"source {{{path}}}\nforeach name [lsort [info vars]] {{ if {{![array exists $name]}} {{ puts \"$name\\t[set $name]\" }} }}\n"
+    # A value that spans lines in the settings file is a Tcl list, so its line breaks become spaces.
+    script = ("source {" + path + "}\n"
+              "foreach name [lsort [info vars]] {\n"
+              "    if {![array exists $name]} { puts \"$name\\t[string map [list \\n { }] [set $name]]\" }\n"
+              "}\n")
     output = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True).stdout
     settings = {}
     for line in output.splitlines():
-        name, _, value = line.partition("\t")
+        name, tab, value = line.partition("\t")
+        if not tab:
+            raise ValueError(f"settings: cannot read the line '{line}' of {path}")
         settings[name] = value
     return settings
 
