@@ -325,6 +325,12 @@ joins the north row, west of the strip banks.
 - The south window with ``clk``, ``rst_n`` and ``plane_ready`` is centred at x = 1.908 mm, so the clock
   trunk and ``ready_q`` reach both ends within 1.91 mm along the edge, and within 3.2 mm with the band's
   height, against about 1.8 mm in ``windward``.
+- The placer set the bands by the data flow. On the final layout of run R13 the middle 80% of each unit's
+  registers lie at x = 0.05 to 0.36 mm (edge setup), 0.58 to 2.31 mm (coverage), 1.15 to 1.70 mm (corner
+  turn), 2.54 to 2.73 mm (dose) and 2.84 to 3.57 mm (warp), so the warp lies under the strip banks and the
+  dose result turns west to the corner turn as planned. The ring node and the register file stand at about
+  2.1 mm, beside the sequencer, and not under the north window (in ``windward`` at about 2.7 mm). Their ports
+  have 16 ns of budget in a 40 ns period, and their port checks passed in R13 with the 2 mm of wire.
 - Measured on the final layout of run R13 (``make paths``), the seven regional enable copies reach their
   loads within 2.20 mm of wire distance (mean 0.27 mm), against 2.27 mm (mean 0.60 mm) in ``windward``, and
   the path from each copy to its clock gates keeps 1.99 ns of slack and to its macro enables 2.29 ns. The
