@@ -90,3 +90,10 @@ max = 8
 figure = "line_time_ratio"
 value = "bench_line_cycles / 280"
 max = 1.0
+
+# OUTLINE
+# Fixed at RTL freeze from the routed design at 62% utilization and 3:1: die 3816.00 x 1288.98 um.
+
+[[goal]]
+figure = "die_area_um2"
+max = 4919000
