@@ -274,10 +274,11 @@ check-floorplan-bad: $(FLOORPLAN_CHECK_DEF)
 TIMING_DIR ?= $(FLOW_BUILD)/timing
 TIMING_PARASITICS ?= build/signoff/windward_timing_parasitics
 TIMING_CONFIG ?= signoff/windward.toml
-TIMING_MODES = func shift
-TIMING_CORNERS = slow fast
+# The sessions are the modes and corners that sign-off times: the functional mode at three corners, shift at two.
+TIMING_SESSIONS = func_slow func_typ func_fast shift_slow shift_fast
 TIMING_REVISIONS = kit platform
 TIMING_SIGNOFF_CORNER_slow = slow_1p08V_125C
+TIMING_SIGNOFF_CORNER_typ = typ_1p20V_25C
 TIMING_SIGNOFF_CORNER_fast = fast_1p32V_m40C
 TIMING_SCRIPTS = flow/lib/stage.tcl flow/lib/setup.tcl $(FLOW_LEVEL_DIR)/settings.tcl $(FLOW_LEVEL_DIR)/setup.tcl \
     flow/lib/timing.tcl
@@ -302,11 +303,13 @@ $(TIMING_DIR)/$(1)_$(2)_$(3).rpt: $(TIMING_PARASITICS).passed $(FLOW_BUILD)/fina
 	@test -s $$@ || { echo "timing: $$@ was not written" >&2; exit 1; }
 endef
 
-$(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(foreach revision,$(TIMING_REVISIONS),\
-    $(eval $(call timing_session,$(mode),$(corner),$(revision))))))
+session_mode = $(word 1,$(subst _, ,$(1)))
+session_corner = $(word 2,$(subst _, ,$(1)))
+$(foreach session,$(TIMING_SESSIONS),$(foreach revision,$(TIMING_REVISIONS),\
+    $(eval $(call timing_session,$(call session_mode,$(session)),$(call session_corner,$(session)),$(revision)))))
 
-TIMING_REPORTS = $(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS),$(foreach revision,$(TIMING_REVISIONS),\
-    $(TIMING_DIR)/$(mode)_$(corner)_$(revision).rpt)))
+TIMING_REPORTS = $(foreach session,$(TIMING_SESSIONS),$(foreach revision,$(TIMING_REVISIONS),\
+    $(TIMING_DIR)/$(session)_$(revision).rpt))
 
 .PHONY: timing-revisions
 timing-revisions: $(TIMING_REPORTS)

@@ -8,8 +8,11 @@ if {[info exists ::env(FLOW_THREADS)]} {
 # LIBRARIES
 # A hand-off view is written with one corner loaded, because with several the timing model takes the slow corner's
 # clock-to-output times at every corner.
+# Sign-off also times the functional mode at the typical corner. The layout is not optimized for it, so that corner
+# is loaded only in a session that names it.
+set session_corners [dict merge {typ {lib typ_1p20V_25C sram_lib typ_1p20V_25C rc_scale 1.00}} $corners]
 if {[info exists ::env(FLOW_CORNER)]} {
-    set corners [dict create $::env(FLOW_CORNER) [dict get $corners $::env(FLOW_CORNER)]]
+    set corners [dict create $::env(FLOW_CORNER) [dict get $session_corners $::env(FLOW_CORNER)]]
 }
 # FLOW_LIBERTY names the revision: kit (the flow's) or platform (sign-off's, which the views take by default).
 proc find_liberty {name} {
