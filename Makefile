@@ -46,7 +46,7 @@ CI_FLOW_TARGET ?= $(FLOW_FINAL_DEF)
 
 
 .PHONY: layout-picture
-.PHONY: all rtl-lint sim synth equiv views signoff signoff-drc-extra ci ci-bench ci-flow ci-layout ci-early ci-checks ci-model \
+.PHONY: all rtl-lint sim synth equiv views signoff signoff-drc-extra ci formal ci-bench ci-flow ci-layout ci-early ci-checks ci-model \
     model FORCE $(addprefix ci-,$(LEVELS))
 all: rtl-lint sim synth flow equiv views
 
@@ -162,6 +162,14 @@ views: flow-views
 layout-picture: $(FLOW_BUILD)/final/windward.png
 	convert $< -resize 1000x -colors 128 -strip doc/$(LEVEL)_layout.png
 
+# MUTANT PROOFS
+# Module-level proofs that the surviving mutants of both levels change no output in the functional mode, each
+# beside a control that changes an output and must fail. formal/run.sh --all adds the runs without the
+# strengthening invariants, which do not close.
+.PHONY: formal
+formal:
+	formal/run.sh
+
 # REFERENCE MODEL
 # Writes the testbench vectors into tests/cases. MODEL_ARGS=--check compares them instead.
 model:
@@ -218,7 +226,7 @@ CI_TARGETS_windward = rtl-lint ci-bench ci-flow ci-layout check-floorplan check-
 CI_TARGETS_windward_x8 = $(CI_TARGETS_windward)
 
 .PHONY: ci-level
-ci: tool-versions ci-model $(addprefix ci-,$(LEVELS))
+ci: tool-versions ci-model formal $(addprefix ci-,$(LEVELS))
 
 $(addprefix ci-,$(LEVELS)): ci-%:
 	$(MAKE) LEVEL=$* ci-level
