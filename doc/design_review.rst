@@ -172,3 +172,18 @@ Bench runs are named as in ``designs/windward_x8.json``.
        and the capture registers.
      - The floorplan check and its bad case at the derivative's settings, and the timing of the window and
        capture paths in R11 to R13.
+   * - DR-17
+     - Mutants 10 and 31 of the derivative (11 and 30 of ``windward``) survive the sign-off's draw, and its
+       prover does not decide them. Mutant 10 adds ``stop_found_q <= 1'b0;`` after ``if (start_empty) begin``
+       in the walk's ``LOOK`` (``coverage_walk.sv`` line 340). Mutant 31 compares lane 0 of slot 1's right
+       edge against ``high_lane | 2`` in ``clear_lanes[j] = ((LANE_BITS+1)'(j) >= high_lane);``
+       (``coverage_slot.sv`` line 70).
+     - low
+     - A bench case aimed at both (right edges ending on group boundaries, zero-width records, edges at and
+       past the line end) passed on the RTL and on both mutants at both lane counts, so it was not added.
+       Mutant 10's cleared value is overwritten in ``LOOK`` before ``READ2`` reads it, and mutant 31
+       changes lane 0 only where the slice ends on the group's lower boundary, which the slice setup never
+       offers. ``doc/plan.rst`` gives the argument and the proofs.
+     - ``make formal`` (in CI): both mutants proved equal to the RTL by k-induction with ``scan_en`` low,
+       each beside a failing control. The sets' proof assumes a free cell for every slice, which is not
+       proved.

@@ -603,9 +603,9 @@ Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
 The sign-off's fixed draw of 30 mutants over all modules and 20 in control logic left three survivors
-before the ``line_budget`` run was added. One is now caught. The other two change no output under any
-input, for the reasons below, and stay listed as survivors because the sign-off's own proof does not
-finish on them.
+before the ``line_budget`` run was added. One is now caught. The other two change no output in the
+functional mode, for the reasons below, and stay listed as survivors because the sign-off's own proof does
+not finish on them. ``make formal`` proves both at module level (see "Proofs of the survivors").
 
 .. list-table::
    :header-rows: 1
@@ -664,6 +664,68 @@ With 8 lanes the sign-off's draw left three survivors before the ``line_budget_s
 Mutants 10 and 31 change the same sites as mutants 11 and 30, and the reasons above hold with 8 lanes. There
 ``high_lane`` has four bits, and setting bit 1 maps its values 0 to 8 onto 2, 3, 2, 3, 6, 7, 6, 7 and 10, so
 the lane 0 compare again changes only where ``high_lane`` is 0 (``hi_r = 512g``).
+
+Proofs of the survivors
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutated lines, as the sign-off's mutated netlists have them, written back into the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutants
+     - RTL
+     - Mutated
+   * - 11 (4 lanes), 10 (8 lanes)
+     - ``coverage_walk.sv`` lines 340 and 341, in ``LOOK`` with ``list_free``: ``if (start_empty) begin``
+       followed by ``if (bucket_q != 5'd31) begin``, with ``stop_found_q`` held
+     - ``stop_found_q <= 1'b0;`` between the two lines
+   * - 30 (4 lanes), 31 (8 lanes)
+     - ``coverage_slot.sv`` line 70, ``clear_lanes[j] = ((LANE_BITS+1)'(j) >= high_lane);``
+     - for ``j`` = 0 and the right edge (``e`` = 1) of slot 1 only, ``high_lane | 2`` in place of
+       ``high_lane``
+
+``make formal`` builds each mutated module from the RTL (``formal/mutate.py``) and proves it equal to the
+RTL by k-induction in a miter with shared free inputs, at both lane counts where the module has a lane
+parameter. Each proof has a control, a change one line away that does alter an output, which must fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Proof
+     - Assumed
+     - Result
+     - Control
+   * - Walk, mutants 10 and 11
+     - ``scan_en`` low
+     - proved at depth 6, with every register of the two copies equal and ``stop_found_q`` equal from
+       ``WAIT`` to ``READ2`` as invariants
+     - ``bucket_q`` held in ``LOOK``: counterexample at step 3
+   * - Slot, mutants 30 and 31
+     - a valid slice has ``right_high > group * 2^GROUP_SHIFT``
+     - proved at depth 4 (both lane counts); without the assumption a slice ending on the group's lower
+       boundary makes lane 0 crossing
+     - the same bit in the lane 1 compare: counterexample at group 0
+   * - Slice setup, for the slot's assumption
+     - none
+     - every slice leaves with ``right_high > last_group * 2^GROUP_SHIFT``
+     - ``last_offset`` without the ``- 1``: counterexample at step 11
+   * - Coverage sets, for the slot's assumption
+     - ``scan_en`` low, a round accepted only while offered, the slice setup's property above, and a free
+       cell whenever a slice is valid
+     - every slot on offer meets the slot's assumption (both lane counts)
+     - last group rounded down: counterexample at step 3
+
+The proofs leave these weaknesses, which we list rather than close:
+
+- Both rest on ``scan_en`` low. In shift the clock gates open on ``scan_en``, so the walk's cache takes
+  the staged stop entry whatever its state. Whether an output can then differ was not settled.
+- The sets' proof assumes a free cell whenever the slice setup offers a slice. That rests on the walk's
+  reservation of cells before it issues a record (``issue_ok``), which no proof covers. Without it a write
+  would land on cell 0.
+- The skip cache's stop entry is barely observed by the bench. In a probe run, ``stop_found_q`` set to 0
+  in place of 1 in ``READ2`` (line 392), which alters the walk's outputs, passed all 12 runs of the 8-lane
+  level. A later draw of a mutant there may survive for that reason.
 
 Mutant 17 never finds word 1 of a window present while its group is in fetch stage 2, two stages ahead of
 the lane select, where the miss prediction looks while the enable is high. The fetch reads the word again
