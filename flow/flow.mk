@@ -274,8 +274,8 @@ check-floorplan-bad: $(FLOORPLAN_CHECK_DEF)
 TIMING_DIR ?= $(FLOW_BUILD)/timing
 TIMING_PARASITICS ?= build/signoff/windward_timing_parasitics
 TIMING_CONFIG ?= signoff/windward.toml
-# The sessions are the modes and corners that sign-off times: the functional mode at three corners, shift at two.
-TIMING_SESSIONS = func_slow func_typ func_fast shift_slow shift_fast
+# The sessions are the modes and corners that sign-off times: both modes at the slow, typical and fast corners.
+TIMING_SESSIONS = func_slow func_typ func_fast shift_slow shift_typ shift_fast
 TIMING_REVISIONS = kit platform
 TIMING_SIGNOFF_CORNER_slow = slow_1p08V_125C
 TIMING_SIGNOFF_CORNER_typ = typ_1p20V_25C
