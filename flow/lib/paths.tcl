@@ -42,6 +42,7 @@ set classes [list \
     "blend flags to dose lanes" [cells u_warp.blend_*] [cells u_dose.g_lane*] \
     "apply registers to lanes" [cells u_seq.*apply*] [all_registers -data_pins] \
     "macro read to capture" [find_macros] [all_registers -data_pins] \
+    "strip capture to window" [cells u_strip_mem*.read_data_q*] [cells u_warp.u_fetch.*] \
     "every path" [all_registers] [all_registers -data_pins] \
 ]
 
