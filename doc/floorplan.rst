@@ -331,14 +331,18 @@ joins the north row, west of the strip banks.
   dose result turns west to the corner turn as planned. The ring node and the register file stand at about
   2.1 mm, beside the sequencer, and not under the north window (in ``windward`` at about 2.7 mm). Their ports
   have 16 ns of budget in a 40 ns period, and their port checks passed in R13 with the 2 mm of wire.
-- Measured on the final layout of run R13 (``make paths``), the seven regional enable copies reach their
-  loads within 2.20 mm of wire distance (mean 0.27 mm), against 2.27 mm (mean 0.60 mm) in ``windward``, and
-  the path from each copy to its clock gates keeps 1.99 ns of slack and to its macro enables 2.29 ns. The
-  strip capture registers reach the fetch's window registers within 1.75 mm (mean 0.87 mm), against 1.58 mm
-  (mean 0.81 mm) in ``windward``, with 0.30 ns of slack from the window words to the lane selects. The
-  plan's 0.8 mm holds for the mean, not for the farthest bit: the fetch's window registers were placed between
-  x = 2.99 and 3.69 mm, so the west strip banks' farthest bits lie about 1 mm west of them and 0.6 mm across
-  the band.
+- Measured on the final layout of release 1.2 (run R14, ``make paths`` with the flow's extraction at the
+  slow corner), the seven regional enable copies reach their loads within 2.20 mm of wire distance (mean
+  0.27 mm), against 2.27 mm (mean 0.60 mm) in ``windward``, and the path from each copy to its clock gates
+  keeps 1.99 ns of slack and to its macro enables 2.29 ns.
+- The strip capture registers reach the fetch's window registers within 1.75 mm (mean 0.87 mm), against
+  1.58 mm (mean 0.81 mm) in ``windward``. The plan's 0.8 mm holds for the mean, not for the farthest bit:
+  the fetch's window registers were placed between x = 2.99 and 3.69 mm, so the west strip banks' farthest
+  bits lie about 1 mm west of them and 0.6 mm across the band. The reach costs little, because the fetch's
+  land stage between the two holds only the choice of bank for each row. On the release layout the worst path
+  from a capture register to a window register keeps 2.47 ns of slack (``u_strip_mem0.read_data_q[25]`` to
+  ``u_warp.u_fetch.g_slot[2].data_q[1][25]``), and the stages on either side keep 0.49 ns (SRAM read to
+  capture) and 0.30 ns (window words to the lane selects).
 - In the trial pass the grid memory stood in the middle band at the east edge, as in ``windward``. It
   split the eight warp lanes, and global routing found 713 overfull gcell edges around its west edge, where
   the lane selects of lanes 5 to 7 failed by up to 0.36 ns. The interpolator reads it once per 64 pixels,

@@ -16,7 +16,8 @@ Views
 ``make views`` writes the views from the final database into ``build/views``, and ``make views-readback``
 reads each of them with a tool other than the one that wrote it. A view that cannot be written stops
 ``make views`` with an error that names it, and so does a missing sign-off report. The figures below come
-from run R08, which read back the views of the release 1.1 layout.
+from run R08, which read back the views of the release 1.1 layout. Release 1.2 keeps that layout, and
+run R15 read its views back again with the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -75,20 +76,34 @@ Cell Liberty revision
 The block is signed off with the platform's copy of the kit's cell Liberty, revision 0.1.3, and the timing
 models are written with it. The kit's current revision 0.1.4 has the same delay and constraint tables within
 15 ps, but gives every input pin a capacitance range about 10% either side of the old value, and the timer
-loads setup paths with the top of that range and hold paths with the bottom. On the release 1.1 layout,
-with sign-off's parasitics (run R07, ``make timing-revisions``):
+loads setup paths with the top of that range and hold paths with the bottom. On the release 1.2 layouts,
+with sign-off's parasitics, in every mode and corner that sign-off times (run R14, ``make timing-revisions``):
 
 =====================  ===============  ===============  ==============  ==============
-Mode, corner           Setup, 0.1.3     Setup, 0.1.4     Hold, 0.1.3     Hold, 0.1.4
+``windward``           Setup, 0.1.3     Setup, 0.1.4     Hold, 0.1.3     Hold, 0.1.4
 =====================  ===============  ===============  ==============  ==============
 ``func`` slow          +0.423 ns        +0.228 ns        +0.335 ns       +0.298 ns
+``func`` typical       +2.297 ns        +2.268 ns        +0.196 ns       +0.151 ns
 ``func`` fast          +2.582 ns        +2.553 ns        +0.110 ns       +0.082 ns
 ``shift`` slow         +17.828 ns       +17.787 ns       +0.335 ns       +0.298 ns
+``shift`` typical      +20.188 ns       +20.156 ns       +0.196 ns       +0.151 ns
 ``shift`` fast         +21.518 ns       +21.473 ns       +0.110 ns       +0.082 ns
 =====================  ===============  ===============  ==============  ==============
 
-A chip timed with revision 0.1.4 therefore sees the block about 0.2 ns slower at slow and 0.03 ns less hold
-at fast than the models state, and both stay positive. The SRAM Liberty is the same in both places.
+=====================  ===============  ===============  ==============  ==============
+``windward_x8``        Setup, 0.1.3     Setup, 0.1.4     Hold, 0.1.3     Hold, 0.1.4
+=====================  ===============  ===============  ==============  ==============
+``func`` slow          +0.360 ns        +0.199 ns        +0.304 ns       +0.268 ns
+``func`` typical       +2.146 ns        +2.108 ns        +0.183 ns       +0.155 ns
+``func`` fast          +2.519 ns        +2.486 ns        +0.109 ns       +0.087 ns
+``shift`` slow         +17.464 ns       +17.371 ns       +0.304 ns       +0.268 ns
+``shift`` typical      +19.897 ns       +19.825 ns       +0.183 ns       +0.155 ns
+``shift`` fast         +21.260 ns       +21.204 ns       +0.109 ns       +0.087 ns
+=====================  ===============  ===============  ==============  ==============
+
+A chip timed with revision 0.1.4 therefore sees either block up to 0.2 ns slower at slow, up to 0.05 ns
+less hold at typical and up to 0.03 ns less hold at fast than the models state, and every figure stays
+positive. The SRAM Liberty is the same in both places.
 
 Pins
 ----
@@ -338,12 +353,72 @@ Eight-lane derivative
 ---------------------
 
 A controller that needs a line every 280 cycles takes ``windward_x8``, the same RTL with 8 lanes in an outline
-of its own (die 3816.00 x 1288.98 um). It keeps the cell name ``windward``, every port, the pin order, the
-clocks, the modes and the port budgets of ``windward``, so the chip sees the same interface on a wider
-footprint. Its ``ID`` register reads 0x57524408, against 0x57524404. A chip carries one of the two.
-``make LEVEL=windward_x8 views`` writes its views into ``build/windward_x8/views``, under the same file
-names. They come from the derivative's first full pass and are not a release: the derivative's closure and
-its release, with the read-back of its views, are still to come.
+of its own. It keeps the cell name ``windward``, every port and its direction, the pin order, the clocks, the
+modes, the port budgets, the exceptions, the reset and stall protocols and the scan ports of ``windward``. A
+chip carries one of the two, and software tells them apart by the ``ID`` register, which reads 0x57524408
+against 0x57524404. ``make LEVEL=windward_x8 views`` writes the derivative's views into
+``build/windward_x8/views`` under the same file names, and ``make LEVEL=windward_x8 views-readback`` reads
+them back as for ``windward``. The figures below come from the release 1.2 sign-off of the derivative (run
+R14) and the read-back of its views (run R15).
+
+What the chip top sees differently:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ``windward``
+     - ``windward_x8``
+   * - Die
+     - 3481.44 x 1179.36 um
+     - 3816.00 x 1288.98 um
+   * - North pin window (stream, ring, scan)
+     - x = 10.08 to 140.08 um
+     - x = 10.08 to 140.08 um, the same pins at the same x
+   * - South pin window (loader, ``clk``, ``rst_n``)
+     - x = 1599.44 to 1729.44 um
+     - x = 1843.00 to 1973.00 um, centred on the core
+   * - Supply straps on TopMetal1
+     - 46 of each net
+     - 51 of each net, at the same 75.6 um pitch and offsets
+   * - Mean clock arrival at the port registers, ``clk``, slow / typical / fast
+     - 2.07 / 1.31 / 0.88 ns
+     - 1.86 / 1.19 / 0.81 ns
+   * - Mean clock arrival, ``ring_clk``, slow / typical / fast
+     - 1.15 / 0.76 / 0.54 ns
+     - 0.83 / 0.55 / 0.39 ns
+   * - Power on the sustained workload at 155 MHz
+     - 81.7 mW
+     - 118.1 mW
+   * - Static IR drop inside the block
+     - 0.08% (0.95 mV)
+     - 0.087% (1.05 mV), within the block's share of 0.5%
+   * - Scan chains on ``clk``, flops each
+     - 888 or 889
+     - 1050, or 1051 on chains 2, 7 and 12 (a full load takes 42.0 us at 25 MHz)
+   * - Scan chain 15 on ``ring_clk``
+     - 70
+     - 70
+
+The pins are the same 0.2 x 0.72 um shapes on Metal4. The south window moves east by 243.56 um, so the
+loader's bus and the core clock and reset enter the block further east than on ``windward``, and the
+north window with the stream, ring and scan pins stays at the block's west end. The clock arrival is the
+insertion delay that the port budgets count from, and the timing models' arcs include it, as for
+``windward``. The power grows because the derivative renders a line in about half the cycles on the same
+nine SRAMs: the SRAMs take 26.4 mW against 17.1 mW, the registers 55.8 mW against 40.0 mW and the clock
+tree 27.1 mW against 20.0 mW.
+
+The antenna figures differ because the routes behind the pins differ. Against the kit's cumulative limit of
+200, the pins with the least room left for chip wiring are ``s_axis_tdata[46]`` (3.96 um2 of Metal4),
+``s_axis_tdata[48]`` (4.09 um2), ``s_axis_tdata[11]`` (4.34 um2) and ``s_axis_tdata[13]`` (5.52 um2), so
+the chip should drive these from a short stub or place a diode beside them.
+
+The timing models were checked against flat timing as for ``windward``: no port differed by more than 8 ps
+(the hold of ``ring_in_data[4]`` at slow, against a derate share of 100 ps), the largest difference in the
+model's favour was 2 ps (the setup of ``rst_n`` in ``shift``, derate share 365 ps), and the reset pins have
+no arc in ``func``, with flat timing meeting their bounds by 4.55 ns (``rst_n``) and 4.02 ns
+(``ring_rst_n``) at slow. Under the kit's cell Liberty 0.1.4 the derivative reads about 0.16 ns slower at
+slow than its models state.
 
 Open items
 ----------
