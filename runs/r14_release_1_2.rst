@@ -26,7 +26,9 @@ the derivative's is R13's (sha256 bffc9bf8). The GDS files (sha256 1f1f95ea and 
 writing in their header, so their sums change from run to run. The synthesized netlists have sha256 7646646a
 and 7f5152fb. The derivative's record check compared every figure against R13's row of
 ``runs/signoff.csv``, and its goals check judged the locked die area (``die_area_um2: 4.9187e+06 (at most
-4.919e+06)``), the lane count and the line time.
+4.919e+06)``), the lane count and the line time. The sign-off excerpts that ``scripts/signoff_excerpt.py``
+wrote into each level's views in this run, with every check, note and figure, are kept in
+``runs/r14/windward_signoff.txt`` and ``runs/r14/windward_x8_signoff.txt``.
 
 Figures
 -------
