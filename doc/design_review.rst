@@ -135,9 +135,9 @@ Bench runs are named as in ``designs/windward_x8.json``.
      - The cell stays ``windward`` in every netlist, layout and view. The views go to a folder of the
        level's name, and the ID register tells the blocks apart. ``LANES`` takes its default from
        ``WINDWARD_LANES``, which only the derivative's design file sets.
-     - The derivative's sign-off runs (R12, R13) with the locked testbench on the RTL and both netlists.
+     - The derivative's sign-off runs (R12 to R14) with the locked testbench on the RTL and both netlists.
        ``make equiv-release`` proves the windward netlist equal to release 1.1's (it is also the same byte
-       for byte), and the windward flow gives release 1.1's final DEF.
+       for byte), and the whole ``make signoff`` of R14 gives release 1.1's final DEF.
    * - DR-13
      - Nothing shows 8 lanes at 155 MHz: the only routed 8-lane run missed by 0.632 ns in a lane select, and
        8 lanes double the loads of each window word, widen the miss prediction and lengthen the tree.
@@ -145,7 +145,7 @@ Bench runs are named as in ``designs/windward_x8.json``.
      - A trial on the derivative's outline traces each of these path classes at every stage and fixes in
        the RTL, on 8 lanes alone, what fails. The lane select met after routing, so no select stage was
        added and the miss prediction keeps its place.
-     - ``make paths`` in R11 to R13 (placed WNS -0.190 ns, 2.9% of the period, in the lane select), the
+     - ``make paths`` in R11 to R14 (placed WNS -0.190 ns, 2.9% of the period, in the lane select), the
        ``backpressure`` runs at 8 lanes, and the windward equivalence proof.
    * - DR-14
      - The four-lane line budget does not carry to 8 lanes: misses where dx crosses zero upward, half the
@@ -161,8 +161,8 @@ Bench runs are named as in ``designs/windward_x8.json``.
      - medium
      - The outline is fixed from the routed area of the trial pass at 62% and 3:1, and the first full pass
        runs on it. The utilization and floorplan checks take the derivative's settings.
-     - ``check_utilization`` (62.09%) and ``check_floorplan`` at the derivative's settings in R13; the die
-       area of R12 and R13 for the limits.
+     - ``check_utilization`` (62.09%) and ``check_floorplan`` at the derivative's settings in R13 and R14;
+       the locked goal ``die_area_um2`` (at most 4,919,000 um2), judged in R14.
    * - DR-16
      - The rows of ``windward`` on the wider core leave the south window off centre and the east end with
        no strip bank, 2 mm from the warp's window.
@@ -171,7 +171,7 @@ Bench runs are named as in ``designs/windward_x8.json``.
        moves to the north row. ``doc/floorplan.rst`` derives the rows and measures the reach of the enables
        and the capture registers.
      - The floorplan check and its bad case at the derivative's settings, and the timing of the window and
-       capture paths in R11 to R13.
+       capture paths in R11 to R14 (capture to window +2.47 ns in R14).
    * - DR-17
      - Mutants 10 and 31 of the derivative (11 and 30 of ``windward``) survive the sign-off's draw, and its
        prover does not decide them. Mutant 10 adds ``stop_found_q <= 1'b0;`` after ``if (start_empty) begin``

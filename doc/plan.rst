@@ -521,7 +521,9 @@ outline:
      - 3816.00 x 1288.98 um (4,918,748 um2)
 
 Its RTL is frozen from commit 19f69a4 on, the commit of its first full pass (run R12). The rule for later
-changes is the same as for ``windward``, and a change must also leave the windward netlist unchanged.
+changes is the same as for ``windward``, and a change must also leave the windward netlist unchanged. The
+die area joined the locked limits as a goal of at most 4,919,000 um2, and this layout is release 1.2 of the
+derivative (run R14).
 
 Verification
 ------------
