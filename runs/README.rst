@@ -143,3 +143,31 @@ violation count. Each run has its own record.
      - 262 edges, free tracks
      - 0 (router), 0 (deck)
      - 2,189,701
+   * - R14
+     - cecc772, clean checkout
+     - both levels, whole sign-off with the release bars, own checks, equivalence, views, timing under both
+       revisions at every corner; release 1.2
+     - +0.424 (``windward``), +0.361 (``windward_x8``), sign-off
+     - 0
+     - +0.110, +0.109
+     - \-
+     - 0 (router), 0 (deck)
+     - 1,683,756 and 2,189,701
+   * - R15
+     - cecc772, clean checkout
+     - hand-off views of both levels read back
+     - +0.424, +0.361 (views)
+     - 0
+     - +0.110, +0.109
+     - \-
+     - \-
+     - \-
+   * - R16
+     - cecc772, clean checkout
+     - the kit's extra DRC rule sets on the derivative's release layout
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0 in sets 1 to 5 (deck); set 0 not finished
+     - 2,189,701
