@@ -30,9 +30,9 @@ In the same run the project's own checks (four-state reset check on the RTL and 
 scan shift through every chain, utilization, clock trees, the floorplan check), both equivalence proofs, the
 hand-off views and the timing under both cell Liberty revisions passed at each level. `windward` is release
 1.1's layout again (final DEF sha256 ea03f5d3), and the derivative's final DEF is bffc9bf8. `make
-views-readback` read every view of both levels back (run R15). The kit's extra DRC rule sets found no marker in five of the six sets; set 0 did not finish in the session
-on the derivative's layout (run R16), and found no marker on `windward`'s, the same layout, in release 1.1
-(run R09).
+views-readback` read every view of both levels back (run R15). The kit's extra DRC rule sets found no marker in five
+of the six sets on the derivative's layout, and set 0 did not finish in the time available (run R16). They
+found no marker on `windward`'s layout, the same as release 1.1's (run R09).
 
 ### `windward`, four lanes
 
