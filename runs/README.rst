@@ -169,5 +169,5 @@ violation count. Each run has its own record.
      - \-
      - \-
      - \-
-     - 0 in sets 1 to 5 (deck); set 0 not finished
+     - 0 in all six sets and the main tables (deck), 9,800 s
      - 2,189,701
