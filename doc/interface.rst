@@ -339,6 +339,14 @@ writes. Values are given after a core reset.
      - RW
      - \-
      - Grid word at ``GRID_ADDR``: dx in 15:0 and dy in 31:16, both signed 10.6 pixels or lines
+   * - 0x38
+     - ``REVISION``
+     - RO
+     - 0x00000100
+     - Base-layer and metal revision (fields below)
+
+Addresses 0x3C to 0xFC are not mapped, and an access to one of them, or to an address that is not a
+multiple of 4, gets an error response.
 
 Flags in ``STATUS``:
 
@@ -366,6 +374,29 @@ Flags in ``STATUS``:
    * - 5
      - ``DISP_CLAMP``
      - An interpolated dy lay outside plus or minus one line and was clamped
+
+Fields of ``REVISION``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Value
+   * - 15:8
+     - Base-layer revision
+     - 1 in this release. It changes only with new base layers.
+   * - 7:0
+     - Metal revision
+     - 0 in this release. It changes with each release made in the metal layers alone.
+   * - 31:16
+     - \-
+     - 0
+
+The value is the same at both lane counts, and neither reset changes it. Each metal revision bit is
+driven by one cell of its own pair of tie cells, one tied high and one tied low. A metal-only change
+reconnects the bits to the cells that give its new revision, so the base layers stay as they are. A write
+to ``REVISION`` gets an error response and changes nothing, as for the other read-only registers.
 
 Parameter switch
 ----------------

@@ -581,7 +581,7 @@ def case_files(case, lines, status):
     for switch in case.switches:
         switch_words += [switch.line, *switch.parameters.register_values()]
     meta = [len(case.beats), len(words), case.panel_lines, len(case.switches), status, case.lanes, len(lines),
-            engine.grid_rows_used(len(lines))]
+            engine.grid_rows_used(len(lines)), engine.revision()]
     return {
         "beats.hex": [f"{last << 64 | data:017x}" for data, last in case.beats],
         "grid.hex": [f"{word:08x}" for word in case.grid],

@@ -40,6 +40,10 @@ FLAG_NAMES = {
     DISP_CLAMP: "DISP_CLAMP",
 }
 
+# REVISION
+BASE_REVISION = 1
+METAL_REVISION = 0
+
 FIELD_MASK = (1 << 20) - 1
 SLOPE_MASK = (1 << 31) - 1
 
@@ -538,10 +542,15 @@ class ModelResult:
 
 
 class WindwardModel:
-    def __init__(self, lanes=8, panel_lines=2048, grid=None, switches=()):
+    def __init__(self, lanes=8, panel_lines=2048, grid=None, switches=(), base_revision=BASE_REVISION,
+                 metal_revision=METAL_REVISION):
         if lanes not in (4, 8):
             raise ValueError("LANES is 4 or 8")
+        if not (0 <= base_revision <= 0xFF and 0 <= metal_revision <= 0xFF):
+            raise ValueError("a revision field is 8 bits")
         self.lanes = lanes
+        self.base_revision = base_revision
+        self.metal_revision = metal_revision
         self.panel_lines = min((panel_lines & 0x7FFF) or 16384, 16384)
         self.grid = list(grid) if grid is not None else [0] * (GRID_ROWS * GRID_NODES)
         if len(self.grid) != GRID_ROWS * GRID_NODES:
@@ -550,6 +559,10 @@ class WindwardModel:
         lines = [switch.line for switch in self.switches]
         if lines != sorted(lines) or len(set(lines)) != len(lines):
             raise ValueError("switch lines must increase")
+
+    def revision(self):
+        """REVISION as read at its address: base-layer revision in 15:8, metal revision in 7:0."""
+        return self.base_revision << 8 | self.metal_revision
 
     def parameters_by_line(self, line_count):
         parameters = RESET_PARAMETERS

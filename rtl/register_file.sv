@@ -1,6 +1,7 @@
 // Core-side register file, serving the ring node's requests across the clock crossing.
 module register_file #(
-  parameter int LANES = 8
+  parameter int LANES = 8,
+  parameter logic [7:0] METAL_REVISION = 8'h00  // which tie cell of each pair drives its bit
 ) (
   input  logic        clk,
   input  logic        reset_n,
@@ -67,8 +68,10 @@ module register_file #(
   localparam logic [3:0] REG_VWEIGHT = 4'd11;
   localparam logic [3:0] REG_GRID_ADDR = 4'd12;
   localparam logic [3:0] REG_GRID_DATA = 4'd13;
+  localparam logic [3:0] REG_REVISION = 4'd14;
 
   localparam logic [31:0] IDENTIFIER = 32'h5752_4400 + LANES;
+  localparam logic [7:0] BASE_REVISION = 8'd1;
 
   localparam logic [1:0] STATE_IDLE = 2'd0;
   localparam logic [1:0] STATE_ARM = 2'd1;
@@ -132,11 +135,11 @@ module register_file #(
   assign new_request = (state_q == STATE_IDLE) & link_ready & ring_up & (request_q != request_seen_q);
   assign register_index = request_address[5:2];
   assign address_valid = (request_address[7:6] == 2'd0) & (request_address[1:0] == 2'd0) &
-                         (register_index <= REG_GRID_DATA);
+                         (register_index <= REG_REVISION);
   assign parameters_locked = armed | in_flight;
 
   logic write_panel_lines;
-  logic write_status;
+  (* keep *) logic write_status;  // kept for metal changes to STATUS
   logic write_shadow;
   logic write_grid_address;
   logic start_arm;
@@ -170,6 +173,50 @@ module register_file #(
     end
   end
 
+  // METAL REVISION
+  // Each bit has its own pair of tie cells, and a metal change moves the bit's net from one to the other. The bit
+  // reaches the read data through a kept AND-OR gate, so synthesis cannot fold it to a constant. The gate's OR input
+  // is tied low and is free for a later metal change to bring another read bit in.
+  (* keep *) logic       revision_selected;
+  (* keep *) logic       status_selected;  // kept for metal changes to STATUS
+  logic [7:0] revision_high;
+  logic [7:0] revision_low;
+  logic [7:0] revision_metal;
+  logic [7:0] read_hook;
+  logic [7:0] revision_read;
+
+  assign revision_selected = (register_index == REG_REVISION);
+  assign status_selected = (register_index == REG_STATUS);
+  assign read_hook = 8'd0;
+
+  (* keep *) sg13g2_tiehi u_rev_metal_0_hi (.L_HI(revision_high[0]));
+  (* keep *) sg13g2_tielo u_rev_metal_0_lo (.L_LO(revision_low[0]));
+  (* keep *) sg13g2_tiehi u_rev_metal_1_hi (.L_HI(revision_high[1]));
+  (* keep *) sg13g2_tielo u_rev_metal_1_lo (.L_LO(revision_low[1]));
+  (* keep *) sg13g2_tiehi u_rev_metal_2_hi (.L_HI(revision_high[2]));
+  (* keep *) sg13g2_tielo u_rev_metal_2_lo (.L_LO(revision_low[2]));
+  (* keep *) sg13g2_tiehi u_rev_metal_3_hi (.L_HI(revision_high[3]));
+  (* keep *) sg13g2_tielo u_rev_metal_3_lo (.L_LO(revision_low[3]));
+  (* keep *) sg13g2_tiehi u_rev_metal_4_hi (.L_HI(revision_high[4]));
+  (* keep *) sg13g2_tielo u_rev_metal_4_lo (.L_LO(revision_low[4]));
+  (* keep *) sg13g2_tiehi u_rev_metal_5_hi (.L_HI(revision_high[5]));
+  (* keep *) sg13g2_tielo u_rev_metal_5_lo (.L_LO(revision_low[5]));
+  (* keep *) sg13g2_tiehi u_rev_metal_6_hi (.L_HI(revision_high[6]));
+  (* keep *) sg13g2_tielo u_rev_metal_6_lo (.L_LO(revision_low[6]));
+  (* keep *) sg13g2_tiehi u_rev_metal_7_hi (.L_HI(revision_high[7]));
+  (* keep *) sg13g2_tielo u_rev_metal_7_lo (.L_LO(revision_low[7]));
+
+  assign revision_metal = (METAL_REVISION & revision_high) | (~METAL_REVISION & revision_low);
+
+  (* keep *) sg13g2_a21o_1 u_rev_read_0 (.A1(revision_selected), .A2(revision_metal[0]), .B1(read_hook[0]), .X(revision_read[0]));
+  (* keep *) sg13g2_a21o_1 u_rev_read_1 (.A1(revision_selected), .A2(revision_metal[1]), .B1(read_hook[1]), .X(revision_read[1]));
+  (* keep *) sg13g2_a21o_1 u_rev_read_2 (.A1(revision_selected), .A2(revision_metal[2]), .B1(read_hook[2]), .X(revision_read[2]));
+  (* keep *) sg13g2_a21o_1 u_rev_read_3 (.A1(revision_selected), .A2(revision_metal[3]), .B1(read_hook[3]), .X(revision_read[3]));
+  (* keep *) sg13g2_a21o_1 u_rev_read_4 (.A1(revision_selected), .A2(revision_metal[4]), .B1(read_hook[4]), .X(revision_read[4]));
+  (* keep *) sg13g2_a21o_1 u_rev_read_5 (.A1(revision_selected), .A2(revision_metal[5]), .B1(read_hook[5]), .X(revision_read[5]));
+  (* keep *) sg13g2_a21o_1 u_rev_read_6 (.A1(revision_selected), .A2(revision_metal[6]), .B1(read_hook[6]), .X(revision_read[6]));
+  (* keep *) sg13g2_a21o_1 u_rev_read_7 (.A1(revision_selected), .A2(revision_metal[7]), .B1(read_hook[7]), .X(revision_read[7]));
+
   // READ DATA
   logic [14:0] panel_lines_q;
   logic [5:0]  status_q;
@@ -196,8 +243,10 @@ module register_file #(
       REG_GRID_BASE: read_value[2:0] = active_grid_base;
       REG_VWEIGHT: read_value[6:0] = active_vweight;
       REG_GRID_ADDR: read_value[7:0] = grid_address_q;
+      REG_REVISION: read_value[15:8] = BASE_REVISION;
       default: ;
     endcase
+    read_value[7:0] = read_value[7:0] | revision_read;
   end
 
   // ACCESS SEQUENCE

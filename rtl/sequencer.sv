@@ -253,10 +253,12 @@ module sequencer #(
   logic        arm_late;
   logic        arm_refused;
   logic        apply_now;
+  (* keep *) logic apply_done;  // kept for metal changes that follow the apply
 
   assign arm_late = (line_distance_q != 16'd0) & (~line_distance_q[15] | (line_distance_q[14:0] == 15'd0));
   assign arm_refused = in_flight_q | (arm_value & (armed_q | arm_late));
   assign apply_now = start_warp & armed_q & (arm_line_q == line_count_q);
+  assign apply_done = in_flight_q & enable & apply_reached;
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -288,7 +290,7 @@ module sequencer #(
 
       if (apply_now) begin
         in_flight_q <= 1'b1;
-      end else if (enable & apply_reached) begin
+      end else if (apply_done) begin
         in_flight_q <= 1'b0;
       end
 

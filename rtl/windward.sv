@@ -2,9 +2,13 @@
 `ifndef WINDWARD_LANES
 `define WINDWARD_LANES 4
 `endif
+`ifndef WINDWARD_METAL_REVISION
+`define WINDWARD_METAL_REVISION 8'h00
+`endif
 
 module windward #(
-  parameter int LANES = `WINDWARD_LANES
+  parameter int LANES = `WINDWARD_LANES,
+  parameter logic [7:0] METAL_REVISION = `WINDWARD_METAL_REVISION
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -152,7 +156,8 @@ module windward #(
   logic        flag_disp_clamp;
 
   register_file #(
-    .LANES (LANES)
+    .LANES          (LANES),
+    .METAL_REVISION (METAL_REVISION)
   ) u_regs (
     .clk                  (clk),
     .reset_n              (reset_n),

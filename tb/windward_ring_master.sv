@@ -96,6 +96,7 @@ module windward_ring_master (
       8'h2C: return "VWEIGHT";
       8'h30: return "GRID_ADDR";
       8'h34: return "GRID_DATA";
+      8'h38: return "REVISION";
       default: return $sformatf("address 0x%02h", address);
     endcase
   endfunction

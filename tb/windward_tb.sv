@@ -18,6 +18,7 @@ module windward_tb;
   localparam logic [7:0] ADDRESS_VWEIGHT = 8'h2C;
   localparam logic [7:0] ADDRESS_GRID_ADDR = 8'h30;
   localparam logic [7:0] ADDRESS_GRID_DATA = 8'h34;
+  localparam logic [7:0] ADDRESS_REVISION = 8'h38;
 
   localparam logic [31:0] MASK_PANEL_LINES = 32'h7FFF;
   localparam logic [31:0] MASK_STATUS = 32'h3F;
@@ -138,7 +139,7 @@ module windward_tb;
   string case_name = "";
   string case_root = "tests/cases";
   int unsigned seed_value = 1;
-  logic [31:0] meta [0:7];
+  logic [31:0] meta [0:8];
   logic [31:0] grid [0:255];
   logic [31:0] params [0:4*MAX_SWITCHES-1];
   int beat_total = 0;
@@ -152,6 +153,8 @@ module windward_tb;
   int total_words = 0;
   int total_lines = 0;
   logic [7:0] grid_mask = 0;
+  logic [31:0] expected_revision = 0;
+  int metal_revision = -1;                  // a netlist's metal revision, in place of the case's
   int lanes = 0;
 
   // RUN STATE
@@ -191,10 +194,10 @@ module windward_tb;
   task automatic load_case(input string name);
     string folder;
     folder = {case_root, "/", name};
-    for (int index = 0; index < 8; index++)
+    for (int index = 0; index < 9; index++)
       meta[index] = 'x;
-    $readmemh({folder, "/meta.hex"}, meta, 0, 7);
-    for (int index = 0; index < 8; index++)
+    $readmemh({folder, "/meta.hex"}, meta, 0, 8);
+    for (int index = 0; index < 9; index++)
       if ($isunknown(meta[index]))
         fail($sformatf("%s/meta.hex has no word %0d", folder, index));
     beat_total = meta[0];
@@ -205,6 +208,12 @@ module windward_tb;
     case_lanes = meta[5];
     case_lines = meta[6];
     grid_mask = meta[7][7:0];
+    expected_revision = meta[8];
+    if ($value$plusargs("metal_revision=%d", metal_revision)) begin
+      if (metal_revision < 0 || metal_revision > 255)
+        fail($sformatf("+metal_revision=%0d is outside 0 to 255", metal_revision));
+      expected_revision[7:0] = 8'(metal_revision);
+    end
     if (beat_total == 0 || case_lines == 0 || expected_words != case_lines * LINE_WORDS)
       fail($sformatf("%s/meta.hex gives %0d beats, %0d words and %0d lines", folder, beat_total, expected_words,
                      case_lines));
@@ -229,8 +238,8 @@ module windward_tb;
                          switch_line(index), case_lines));
       end
     end
-    $display("case %s: %0d beats, %0d lines of %0d, %0d switches, LANES %0d, STATUS 0x%02h", name, beat_total,
-             case_lines, panel_lines, switch_count, case_lanes, expected_status);
+    $display("case %s: %0d beats, %0d lines of %0d, %0d switches, LANES %0d, STATUS 0x%02h, REVISION 0x%08h", name,
+             beat_total, case_lines, panel_lines, switch_count, case_lanes, expected_status, expected_revision);
   endtask
 
   // WATCHDOG AND RESET CHECKS
@@ -308,6 +317,7 @@ module windward_tb;
     read_expect(ADDRESS_GRID_BASE, 0, why);
     read_expect(ADDRESS_VWEIGHT, 0, why);
     read_expect(ADDRESS_GRID_ADDR, 0, why);
+    read_expect(ADDRESS_REVISION, expected_revision, why);
   endtask
 
   // BRING-UP
@@ -828,12 +838,14 @@ module windward_tb;
     expect_error(KIND_WRITE, ADDRESS_GAIN, 32'h155, "read-only");
     expect_error(KIND_WRITE, ADDRESS_GRID_BASE, 32'h5, "read-only");
     expect_error(KIND_WRITE, ADDRESS_VWEIGHT, 32'h21, "read-only");
+    expect_error(KIND_WRITE, ADDRESS_REVISION, ~expected_revision, "read-only");
     read_expect(ADDRESS_ID, ID_BASE + lanes, "refused write");
     read_expect(ADDRESS_LINE, 0, "refused write");
     read_expect(ADDRESS_GAIN, RESET_GAIN, "refused write");
     read_expect(ADDRESS_GRID_BASE, 0, "refused write");
     read_expect(ADDRESS_VWEIGHT, 0, "refused write");
-    expect_error(KIND_READ, 8'h38, next_random(), "unmapped");
+    read_expect(ADDRESS_REVISION, expected_revision, "refused write");
+    expect_error(KIND_READ, 8'h3C, next_random(), "unmapped");
     expect_error(KIND_WRITE, 8'h3C, next_random(), "unmapped");
     expect_error(KIND_READ, 8'h40, next_random(), "unmapped");
     expect_error(KIND_WRITE, 8'h80, next_random(), "unmapped");
