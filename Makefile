@@ -158,9 +158,10 @@ equiv-release: build/synth/windward.v
 views: flow-views
 
 # README PICTURE
-# The layout picture of the final stage, scaled down for the README.
+# The layout picture of the final stage with the spare clusters ringed, scaled down for the README.
 layout-picture: $(FLOW_BUILD)/final/windward.png
-	convert $< -resize 1000x -colors 128 -strip doc/$(LEVEL)_layout.png
+	$(PYTHON) scripts/mark_spares.py --def $(FLOW_FINAL_DEF) --image $< --out $(FLOW_BUILD)/final/windward_spares.png
+	convert $(FLOW_BUILD)/final/windward_spares.png -resize 1000x -colors 128 -strip doc/$(LEVEL)_layout.png
 
 # MUTANT PROOFS
 # Module-level proofs that the surviving mutants of both levels change no output in the functional mode, each
@@ -184,7 +185,7 @@ SIGNOFF_FLAGS ?=
 .PHONY: level-signoff
 level-signoff: synth flow
 	status=0; $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=$$?; \
-	    $(MAKE) checks check-floorplan equiv views timing-revisions && exit $$status
+	    $(MAKE) checks check-floorplan equiv views check-pins check-pins-bad timing-revisions && exit $$status
 
 ifeq ($(origin LEVEL),command line)
 signoff: level-signoff
@@ -206,8 +207,8 @@ signoff-drc-extra: flow
 # TARGETS BY LEVEL
 # LEVEL-TARGET runs TARGET on that level, for example windward_x8-synth.
 LEVEL_TARGETS = rtl-lint sim synth flow floorplan place cts route eco final views views-readback views-readback-bad \
-    equiv checks checks-bad check-floorplan check-floorplan-bad timing-revisions signoff signoff-drc-extra \
-    layout-picture ci-level ci-bench ci-flow ci-layout ci-early ci-checks
+    equiv checks checks-bad check-floorplan check-floorplan-bad check-pins check-pins-bad timing-revisions signoff \
+    signoff-drc-extra layout-picture ci-level ci-bench ci-flow ci-layout ci-early ci-checks
 define level_target
 .PHONY: $(1)-$(2)
 $(1)-$(2):

@@ -26,7 +26,7 @@ FLOW_PREVIOUS_route = cts
 FLOW_PREVIOUS_eco = route
 FLOW_PREVIOUS_final = eco
 FLOW_SCRIPTS_floorplan = $(FLOW_LEVEL_DIR)/pin_order.txt $(FLOW_LEVEL_DIR)/floorplan.tcl flow/lib/floorplan.tcl \
-    flow/lib/pdn.tcl flow/lib/scan.tcl
+    flow/lib/pdn.tcl flow/lib/scan.tcl flow/lib/spares.tcl
 FLOW_SCRIPTS_place = flow/lib/place.tcl flow/lib/scan.tcl
 FLOW_SCRIPTS_cts = $(FLOW_LEVEL_DIR)/clock.tcl flow/lib/clock.tcl
 FLOW_SCRIPTS_route = flow/lib/route.tcl
@@ -250,7 +250,8 @@ FLOORPLAN_BAD = $(FLOW_BUILD)/floorplan_bad
 FLOORPLAN_BAD_MESSAGES = 'u_strip_mem2 in the south row is R0' 'plane_data\[0\] .* is not in the south window' \
     'u_edge_mem0.read_data_q.* lies in the keep-out' 's_axis_tdata\[1\] is not east of' 'ring_clk is on Metal2' \
     'leaves 1.7[0-9]* um of PWell to the NWell of u_grid_mem' 'u_strip_mem3 is -?[0-9.]* um from its west neighbour' \
-    'clk at .* is not in the south window' $(FLOORPLAN_BAD_LEVEL_MESSAGES)
+    'clk at .* is not in the south window' 'spares: cluster r1c2 is missing' \
+    'spare_r0c1_nand2_0 output Y is not open' $(FLOORPLAN_BAD_LEVEL_MESSAGES)
 check-floorplan-bad: $(FLOORPLAN_CHECK_DEF)
 	mkdir -p $(FLOORPLAN_BAD)
 	$(FLOW_PYTHON) tests/cases/floorplan_bad/make_bad_def.py $< $(FLOORPLAN_BAD)/windward.def
@@ -266,6 +267,28 @@ check-floorplan-bad: $(FLOORPLAN_CHECK_DEF)
 	    > $(FLOORPLAN_BAD)/settings.log 2>&1
 	grep -E 'FAIL wells: macro_halo_y 2.0 um is under' $(FLOORPLAN_BAD)/settings.log
 	@echo "check-floorplan-bad: the check failed on each broken input, as it must"
+
+# PINS AGAINST RELEASE 1.2
+# Release 1.3 keeps the pins of release 1.2, whose LEF views gave the reference lists.
+PINS_REFERENCE = tests/fixtures/release_1_2/$(notdir $(FLOW_LEVEL_DIR))_pins.txt
+PINS_BAD = $(FLOW_BUILD)/pins_bad
+.PHONY: check-pins check-pins-bad
+check-pins: $(FLOW_VIEWS)/windward.lef
+	$(FLOW_PYTHON) scripts/compare_pins.py --lef $< --reference $(PINS_REFERENCE)
+
+# The comparison must fail on a view with the clock pin moved one site east, and on one without it.
+check-pins-bad: $(FLOW_VIEWS)/windward.lef
+	mkdir -p $(PINS_BAD)
+	awk '/^  PIN clk$$/ {inside = 1} inside && $$1 == "RECT" {$$2 += 0.48; $$4 += 0.48; inside = 0} {print}' $< \
+	    > $(PINS_BAD)/moved.lef
+	! $(FLOW_PYTHON) scripts/compare_pins.py --lef $(PINS_BAD)/moved.lef --reference $(PINS_REFERENCE) \
+	    > $(PINS_BAD)/moved.log
+	grep -q 'FAIL shape lost: clk ' $(PINS_BAD)/moved.log
+	awk '/^  PIN clk$$/ {skip = 1} !skip {print} /^  END clk$$/ {skip = 0}' $< > $(PINS_BAD)/missing.lef
+	! $(FLOW_PYTHON) scripts/compare_pins.py --lef $(PINS_BAD)/missing.lef --reference $(PINS_REFERENCE) \
+	    > $(PINS_BAD)/missing.log
+	grep -q 'FAIL pin clk is missing' $(PINS_BAD)/missing.log
+	@echo "check-pins-bad: the comparison failed on a moved and on a missing pin, as it must"
 
 # TIMING UNDER BOTH CELL LIBERTY REVISIONS
 # Sign-off times the cells with the platform's Liberty (revision 0.1.3), and the flow closes with the kit's (0.1.4).
@@ -314,6 +337,39 @@ TIMING_REPORTS = $(foreach session,$(TIMING_SESSIONS),$(foreach revision,$(TIMIN
 .PHONY: timing-revisions
 timing-revisions: $(TIMING_REPORTS)
 	$(FLOW_PYTHON) scripts/timing_table.py $(TIMING_REPORTS)
+
+# METAL CHANGE
+# A change in metal alone, on a copy of a final stage's folder (FLOW_METAL_START), from a change file of named
+# connections (FLOW_METAL_CHANGE), into a stage folder of its own (FLOW_METAL_DIR), for example
+# make metal-change FLOW_METAL_START=build/metal/start FLOW_METAL_CHANGE=flow/windward/metal/trial_revision.txt \
+#     FLOW_METAL_DIR=build/metal/layout
+# Other make files can instantiate the rules for folders of their own with flow_metal_change (start, change, folder).
+FLOW_METAL_START ?= $(FLOW_BUILD)/final
+FLOW_METAL_DIR ?= $(FLOW_BUILD)/metal_change
+FLOW_METAL_CHANGE ?=
+FLOW_METAL_SCRIPTS = $(FLOW_COMMON) flow/lib/metal_change.tcl
+
+define flow_metal_change
+$(3)/inputs.sum: $(1)/windward.odb FORCE
+	@test -f "$(2)" || { echo "metal-change: FLOW_METAL_CHANGE must name a change file" >&2; exit 1; }
+	$$(call flow_stamp,$(PNR) $(PNR_VERSION) $(FLOW_THREADS) metal_change,$(1)/windward.odb $(2) $(FLOW_METAL_SCRIPTS))
+
+$(3)/windward.odb $(3)/windward.def $(3)/windward.v &: $(3)/inputs.sum
+	rm -f $(3)/windward.odb $(3)/windward.def $(3)/windward.v
+	FLOW_LEVEL_DIR=$(FLOW_LEVEL_DIR) FLOW_STAGE_DIR=$(3) FLOW_SDC=$(FLOW_SDC) FLOW_THREADS=$(FLOW_THREADS) \
+	    FLOW_INPUT_DB=$(1)/windward.odb FLOW_CLOCK_TREE_BUILT=1 FLOW_METAL_CHANGE=$(2) \
+	    $(PNR) flow/lib/metal_change.tcl 2>&1 | tee $(3)/metal_change.log
+	test -s $(3)/windward.odb -a -s $(3)/windward.def -a -s $(3)/windward.v
+
+$(3)/windward.gds: $(3)/windward.def flow/lib/merge_gds.py
+	$(FLOW_KLAYOUT) -zz -rd layout_def=$$< -rd layout_gds=$$@ -r flow/lib/merge_gds.py 2>&1 | tee $(3)/merge_gds.log
+	test -s $$@
+endef
+
+$(eval $(call flow_metal_change,$(FLOW_METAL_START),$(FLOW_METAL_CHANGE),$(FLOW_METAL_DIR)))
+
+.PHONY: metal-change
+metal-change: $(FLOW_METAL_DIR)/windward.gds
 
 # ENVIRONMENT
 # The scripts read these from the environment, and each recipe sets the ones it needs. Make would otherwise pass a

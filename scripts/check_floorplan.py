@@ -2,7 +2,9 @@
 """Holds a placed DEF of windward and the flow's settings to the floorplan and scan targets."""
 
 import argparse
+import bisect
 import fnmatch
+import math
 import re
 import subprocess
 import sys
@@ -11,6 +13,9 @@ from collections import defaultdict
 ORIENT_NAMES = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
 PASS_THROUGH = re.compile(r"sg13g2_(buf|inv|dlygate)")
 ROUTING_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+SPARE_NAME = re.compile(r"spare_([a-z0-9]+)_([a-z0-9_]+?)_(\d+)")
+SPARE_AREA_SHARE = 0.0025
+SPARE_REACH_DEFAULT = 450.0
 
 
 def read_settings(path):
@@ -112,7 +117,7 @@ def parse_statement(layout, section, words):
             index = words.index(status)
             location = (int(words[index + 2]), int(words[index + 3]))
             orient = words[index + 5]
-        layout["components"][name] = {"master": words[2], "location": location, "orient": orient}
+        layout["components"][name] = {"master": words[2], "location": location, "orient": orient, "status": status}
     elif section == "PINS":
         pin = {"layers": [], "location": None}
         for index, word in enumerate(words):
@@ -582,6 +587,274 @@ def check_scan(check, layout, masters, settings):
         print(f"scan: {len(counts)} chains on {port}, {min(counts)} to {max(counts)} flops")
 
 
+def natural(text):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", text)]
+
+
+def trace_back(components, masters, nets, pin_net, net):
+    """Follows buffers and inverters back from a net to the net that feeds them, with the driver and inversion count."""
+    inversions = 0
+    for _ in range(256):
+        members = nets.get(net, [])
+        source = next(((owner, pin) for owner, pin in members if owner != "PIN" and
+                       masters.get(components.get(owner, {}).get("master"), {}).get("pins", {}).get(pin) == "OUTPUT"),
+                      None)
+        if source is None:
+            source = next((member for member in members if member[0] == "PIN"), None)
+        if source is None or source[0] == "PIN" or not PASS_THROUGH.match(components[source[0]]["master"]):
+            return net, inversions % 2, source
+        inversions += "inv" in components[source[0]]["master"]
+        net = pin_net[source[0]].get("A")
+    return net, inversions % 2, None
+
+
+def farthest_row_point(rows, centres, height, step):
+    """Largest Manhattan distance from a point of the rows to the nearest centre, exact along x and sampled along y.
+
+    Along a horizontal line the distance to the nearest centre is the lower of two envelopes, one from the centres to
+    the west and one from those to the east, so its maximum between two neighbouring centres lies where they cross.
+    """
+    ordered = sorted(centres)
+    xs = [x for x, _ in ordered]
+    worst = (-1.0, None)
+    samples = max(1, math.ceil(height / step))
+    for x0, y, x1 in rows:
+        for sample in range(samples + 1):
+            point_y = y + height * sample / samples
+            offsets = [abs(point_y - centre_y) for _, centre_y in ordered]
+            west = []
+            for offset, x in zip(offsets, xs):
+                west.append(min(offset - x, west[-1]) if west else offset - x)
+            east = []
+            for offset, x in zip(reversed(offsets), reversed(xs)):
+                east.append(min(offset + x, east[-1]) if east else offset + x)
+            east.reverse()
+
+            def distance(point_x):
+                index = bisect.bisect_right(xs, point_x)
+                to_west = point_x + west[index - 1] if index > 0 else math.inf
+                to_east = east[index] - point_x if index < len(xs) else math.inf
+                return min(to_west, to_east)
+
+            candidates = [x0, x1]
+            for index in range(len(xs) - 1):
+                low, high = max(x0, xs[index]), min(x1, xs[index + 1])
+                if low <= high:
+                    candidates.append(min(max((east[index + 1] - west[index]) / 2, low), high))
+            for point_x in candidates:
+                value = distance(point_x)
+                if value > worst[0]:
+                    worst = (value, (point_x, point_y))
+    return worst
+
+
+def check_spares(check, layout, masters, settings, core, stitched):
+    dbu = layout["dbu"]
+    components = layout["components"]
+    nets = layout["nets"]
+    pin_net = defaultdict(dict)
+    port_net = {}
+    for net, members in nets.items():
+        for owner, pin in members:
+            if owner == "PIN":
+                port_net[pin] = net
+            else:
+                pin_net[owner][pin] = net
+
+    # Expected mix
+    mix_items = tcl_list(settings["spare_mix"])
+    mix = {kind: (master, int(count)) for kind, master, count in zip(mix_items[0::3], mix_items[1::3], mix_items[2::3])
+           if kind != "flop"}
+    flop_master = settings["spare_flop_master"]
+    diode_master = settings["spare_diode_master"]
+    tie_master = settings["spare_tie_master"]
+    tie_pin = settings["spare_tie_pin"]
+    fanout = int(settings["spare_tie_fanout"])
+
+    def tied_pins(master):
+        if master == diode_master:
+            return []
+        if master == flop_master:
+            return ["D"]
+        return [pin for pin, direction in masters[master]["pins"].items() if direction == "INPUT"]
+
+    def expected_mix(cluster):
+        kinds = dict(mix)
+        kinds["flop"] = (flop_master, int(settings["spare_flops"]))
+        if cluster == "regs":
+            kinds["ring_flop"] = (flop_master, int(settings["spare_flops"]))
+        inputs = sum(count * len(tied_pins(master)) for master, count in kinds.values())
+        kinds["tie"] = (tie_master, -(-inputs // fanout))
+        return kinds
+
+    width = (core[2] - core[0]) / dbu
+    height = (core[3] - core[1]) / dbu
+    columns = max(1, math.floor(width / float(settings["spare_pitch_x"]) + 0.5))
+    expected = ["regs"] + [f"r{row}c{column}" for row in range(int(settings["spare_band_rows"]))
+                           for column in range(columns)]
+
+    # Clusters and kinds
+    clusters = defaultdict(lambda: defaultdict(list))
+    for name, component in components.items():
+        if not name.startswith("spare_"):
+            continue
+        match = SPARE_NAME.fullmatch(name)
+        if not check.expect(match, f"spares: {name} does not name a cluster, kind and index"):
+            continue
+        clusters[match.group(1)][match.group(2)].append(name)
+        check.expect(component["status"] == "FIXED", f"spares: {name} is {component['status']}, not FIXED")
+
+    flop_clocks = {"flop": "clk", "ring_flop": "ring_clk"}
+    kind_of = {}
+    for cluster in expected:
+        check.expect(cluster in clusters, f"spares: cluster {cluster} is missing")
+    for cluster, kinds in clusters.items():
+        if not check.expect(cluster in expected, f"spares: cluster {cluster} is not in the grid of "
+                                                 f"{int(settings['spare_band_rows'])} x {columns}"):
+            continue
+        wanted = expected_mix(cluster)
+        for kind in list(wanted) + [kind for kind in kinds if kind not in wanted]:
+            master, count = wanted.get(kind, (None, 0))
+            check.expect(len(kinds.get(kind, [])) == count,
+                         f"spares: cluster {cluster} holds {len(kinds.get(kind, []))} {kind}, expected {count}")
+            for name in kinds.get(kind, []):
+                check.expect(master is None or components[name]["master"] == master,
+                             f"spares: {name} is {components[name]['master']}, expected {master}")
+                if components[name]["master"] in masters:
+                    kind_of[name] = (cluster, kind)
+
+    # Ties
+    tie_nets = defaultdict(set)
+    for name, (cluster, kind) in kind_of.items():
+        if kind != "tie":
+            continue
+        net = pin_net[name].get(tie_pin)
+        if not check.expect(net is not None, f"spares: {name} drives nothing"):
+            continue
+        tie_nets[cluster].add(net)
+        sinks = [member for member in nets[net] if member != (name, tie_pin)]
+        check.expect(len(sinks) <= fanout,
+                     f"spares: tie net {net} feeds {len(sinks)} pins, over the fanout of {fanout}")
+        for owner, pin in sinks:
+            own = (kind_of.get(owner, (None, None))[0] == cluster and
+                   pin in tied_pins(components[owner]["master"]))
+            check.expect(own, f"spares: tie net {net} reaches {owner} {pin}, which is no spare input of cluster "
+                              f"{cluster}")
+
+    # Clock, reset and scan roots
+    reset_roots = {}
+    for clock, pattern in tcl_dict(settings["spare_reset_references"]).items():
+        references = [name for name in components if fnmatch.fnmatchcase(name, pattern)]
+        check.expect(references, f"spares: no register matches the reset reference {pattern} of {clock}")
+        reset_roots[clock] = {trace_back(components, masters, nets, pin_net, pin_net[name]["RESET_B"])[:2]
+                              for name in references if "RESET_B" in pin_net[name]}
+    scan_enable = settings["scan_enable_port"]
+    scan_enable_root = (trace_back(components, masters, nets, pin_net, port_net[scan_enable])[:2]
+                        if scan_enable in port_net else None)
+    scan_masters = set(tcl_dict(settings["scan_cells"]).values())
+
+    def feeds_only_scan(name, net):
+        frontier = [(net, (name, "Q"))]
+        seen = set()
+        while frontier:
+            current, source = frontier.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for owner, pin in nets.get(current, []):
+                if (owner, pin) == source:
+                    continue
+                if owner == "PIN":
+                    check.expect(pin.startswith(settings["scan_out_port"] + "["),
+                                 f"spares: {name} Q reaches the port {pin}, which is no scan output")
+                elif pin == "A" and PASS_THROUGH.match(components[owner]["master"]):
+                    output = "X" if "X" in pin_net[owner] else "Y"
+                    if output in pin_net[owner]:
+                        frontier.append((pin_net[owner][output], (owner, output)))
+                else:
+                    check.expect(pin == "SCD", f"spares: {name} Q reaches {owner} {pin}, which is no scan input")
+
+    # Pins of every spare
+    for name, (cluster, kind) in sorted(kind_of.items()):
+        if kind == "tie":
+            continue
+        for pin, direction in masters[components[name]["master"]]["pins"].items():
+            net = pin_net[name].get(pin)
+            alone = net is None or nets[net] == [(name, pin)]
+            if direction == "OUTPUT" and kind in flop_clocks:
+                if net is not None:
+                    feeds_only_scan(name, net)
+            elif direction == "OUTPUT":
+                others = [f"{owner} {other}" for owner, other in nets.get(net, []) if (owner, other) != (name, pin)]
+                check.expect(alone, f"spares: {name} output {pin} is not open, its net {net} reaches "
+                                    f"{', '.join(others[:3])}")
+            elif direction != "INPUT":
+                continue
+            elif kind in flop_clocks and pin == "CLK":
+                _, inversions, source = trace_back(components, masters, nets, pin_net, net) if net else (None, 0, None)
+                check.expect(source == ("PIN", flop_clocks[kind]) and inversions == 0,
+                             f"spares: {name} CLK is not on the tree of {flop_clocks[kind]}")
+            elif kind in flop_clocks and pin == "RESET_B":
+                root = trace_back(components, masters, nets, pin_net, net)[:2] if net else None
+                check.expect(root in reset_roots.get(flop_clocks[kind], set()),
+                             f"spares: {name} RESET_B is not on the reset of {flop_clocks[kind]}")
+            elif kind in flop_clocks and pin == "SCE":
+                root = trace_back(components, masters, nets, pin_net, net)[:2] if net else None
+                check.expect(root is not None and root == scan_enable_root,
+                             f"spares: {name} SCE is not on {scan_enable}")
+            elif kind in flop_clocks and pin == "SCD":
+                if net is None:
+                    check.expect(not stitched, f"spares: {name} SCD is in no scan chain")
+                    continue
+                source = trace_back(components, masters, nets, pin_net, net)[2]
+                chained = source is not None and (
+                    (source[0] == "PIN" and source[1].startswith(settings["scan_in_port"] + "[")) or
+                    (source[0] != "PIN" and source[1] == "Q" and components[source[0]]["master"] in scan_masters))
+                check.expect(chained, f"spares: {name} SCD is fed from {' '.join(source or ('nothing',))}, not from a "
+                                      f"scan chain")
+            elif pin in tied_pins(components[name]["master"]):
+                check.expect(net in tie_nets[cluster], f"spares: {name} {pin} is on {net or 'no net'}, not on a tie of "
+                                                       f"cluster {cluster}")
+            else:
+                check.expect(alone, f"spares: {name} {pin} must stay open but is on net {net}")
+
+    # Clusters, area and reach
+    centres = []
+    total_area = 0.0
+    total_cells = 0
+    present = sorted({cluster for cluster, _ in kind_of.values()}, key=lambda item: (item != "regs", natural(item)))
+    for cluster in present:
+        names = [name for name, (owner, _) in kind_of.items() if owner == cluster]
+        boxes = [box_of(layout, masters, components[name]) for name in names]
+        centre = ((min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2 / dbu,
+                  (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2 / dbu)
+        centres.append(centre)
+        total_cells += len(names)
+        total_area += sum(math.prod(masters[components[name]["master"]]["size"]) for name in names)
+        counts = ", ".join(f"{kind} {len(clusters[cluster][kind])}" for kind in
+                           list(expected_mix(cluster)) + sorted(set(clusters[cluster]) - set(expected_mix(cluster))))
+        print(f"spares: {cluster} at ({centre[0]:.1f}, {centre[1]:.1f}) um: {counts}")
+    if not check.expect(centres, "spares: the layout holds no spare cluster"):
+        return
+
+    share = total_area / (width * height)
+    if "spare_reach_limit" in settings:
+        reach_limit = float(settings["spare_reach_limit"])
+    else:
+        reach_limit = SPARE_REACH_DEFAULT
+        print(f"spares: spare_reach_limit is not set, so the reach is held to {reach_limit:g} um")
+    row_height = float(settings["row_height"])
+    rows = [(x0 / dbu, y / dbu, x1 / dbu) for x0, y, x1 in layout["rows"]]
+    reach, point = farthest_row_point(rows, centres, row_height, row_height / 16)
+    print(f"spares: {len(present)} clusters, {total_cells} cells, {total_area:.0f} um2, {100 * share:.3f}% of "
+          f"the core (limit {100 * SPARE_AREA_SHARE:g}%), reach {reach:.1f} um from ({point[0]:.1f}, "
+          f"{point[1]:.1f}) um (limit {reach_limit:g} um)")
+    check.expect(share <= SPARE_AREA_SHARE, f"spares: {total_area:.0f} um2 of spares is {100 * share:.3f}% of the "
+                                            f"core, over {100 * SPARE_AREA_SHARE:g}%")
+    check.expect(reach <= reach_limit, f"spares: the row point ({point[0]:.1f}, {point[1]:.1f}) um is {reach:.1f} um "
+                                       f"from the nearest cluster centre, over the reach limit of {reach_limit:g} um")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -620,6 +893,7 @@ def main():
     check_layers(check, layout, settings)
     if not arguments.no_scan:
         check_scan(check, layout, masters, settings)
+    check_spares(check, layout, masters, settings, core, not arguments.no_scan)
 
     for failure in check.failures:
         print(f"FAIL {failure}")

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_root/lib/scan.tcl
 source $flow_root/lib/floorplan.tcl
+source $flow_root/lib/spares.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -42,6 +43,9 @@ cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y -row_min_width 
 
 # SCAN FLOPS
 swap_scan_flops
+
+# SPARE CELLS
+place_spare_clusters
 
 # CAPTURE REGIONS
 fence_capture_registers [concat $north_row $south_row $band_macro]

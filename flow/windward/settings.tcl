@@ -68,6 +68,29 @@ set macro_halo_y $macro_keepout_y
 set capture_pattern {read_data_q*}
 set capture_rows 4
 
+# SPARE CELLS
+# One mix for every cluster, about 24 cells, with ties shared up to the fanout below. The grid has a column about
+# every 350 um along the core and two rows in the middle band. The register file's cluster adds two ring_clk flops
+# and holds the metal revision's tie pairs, and stands where the release 1.2 placement put the register file.
+set spare_mix {nand2 sg13g2_nand2_1 3 nor2 sg13g2_nor2_1 2 inv sg13g2_inv_1 3 mux2 sg13g2_mux2_1 2
+    aoi21 sg13g2_a21oi_1 2 oai21 sg13g2_o21ai_1 2 xor2 sg13g2_xor2_1 1 buf sg13g2_buf_2 2 strong_buf sg13g2_buf_4 1
+    delay sg13g2_dlygate4sd3_1 2 diode sg13g2_antennanp 2}
+set spare_flop_master sg13g2_sdfrbpq_1
+set spare_flops 2
+set spare_diode_master sg13g2_antennanp
+set spare_tie_master sg13g2_tielo
+set spare_tie_pin L_LO
+set spare_tie_fanout 8
+set spare_cluster_width 36.0
+set spare_pitch_x 350.0
+set spare_band_rows 2
+# The rows in the gaps of the macro rows lie farthest from the grid, about 550 um from a cluster.
+set spare_reach_limit 600.0
+set spare_register_cluster {2735.0 580.0}
+set spare_reset_references {clk u_regs.panel_lines_q* ring_clk u_ring.out_data_q*}
+set revision_tie_pattern {u_regs.u_rev_metal_*}
+set revision_gate_pattern {u_regs.u_rev_read_*}
+
 # PINS
 set pin_order_file [file join [file dirname [info script]] pin_order.txt]
 set pin_size {0.20 0.72}

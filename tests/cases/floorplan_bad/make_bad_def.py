@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes a copy of a placed windward DEF that breaks the floorplan in eight known ways."""
+"""Writes a copy of a placed windward DEF that breaks the floorplan in ten known ways."""
 
 import re
 import sys
@@ -55,6 +55,18 @@ edits.append(count)
 text, count = re.subn(r"(- clk .*?\+ (?:PLACED|FIXED) \( )(\d+)",
                       lambda match: f"{match.group(1)}{int(match.group(2)) - 200 * units_per_um}", text, count=1,
                       flags=re.S)
+edits.append(count)
+
+# Grid cluster r1c2 removed, with its pins taken off their nets
+start = text.index("\nCOMPONENTS ")
+end = text.index("\nEND COMPONENTS", start)
+components, count = re.subn(r"^ *- spare_r1c2_\S+ [^;]*;\n", "", text[start:end], flags=re.M)
+text = text[:start] + components + text[end:]
+text = re.sub(r" \( spare_r1c2_\S+ \S+ \)", "", text)
+edits.append(min(count, 1))
+
+# A spare gate output added to the net that the loader ready port drives
+text, count = re.subn(r"(- plane_ready \( PIN plane_ready \))", r"\1 ( spare_r0c1_nand2_0 Y )", text, count=1)
 edits.append(count)
 
 if edits != [1] * len(edits):
