@@ -186,9 +186,9 @@ def check_outline(check, layout, settings, core, cell_area, macro_area):
     utilization = (cell_area + macro_area) / (width * height)
     target = float(settings["target_utilization"])
     print(f"outline: core {width:.2f} x {height:.2f} um, cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, "
-          f"utilization {100 * utilization:.1f}% (target {100 * target:.0f}%)")
-    check.expect(utilization <= target + 0.01,
-                 f"outline: utilization {100 * utilization:.1f}% is over the target {100 * target:.0f}%")
+          f"utilization {100 * utilization:.2f}% (target {100 * target:.0f}%, at most {100 * target + 0.5:.2f}%)")
+    check.expect(utilization <= target + 0.005,
+                 f"outline: utilization {100 * utilization:.2f}% is over {100 * target + 0.5:.2f}%")
     return utilization
 
 
