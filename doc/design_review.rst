@@ -174,10 +174,12 @@ Bench runs are named as in ``designs/windward_x8.json``.
        capture paths in R11 to R14 (capture to window +2.47 ns in R14).
    * - DR-17
      - Mutants 10 and 31 of the derivative (11 and 30 of ``windward``) survive the sign-off's draw, and its
-       prover does not decide them. Mutant 10 adds ``stop_found_q <= 1'b0;`` after ``if (start_empty) begin``
-       in the walk's ``LOOK`` (``coverage_walk.sv`` line 340). Mutant 31 compares lane 0 of slot 1's right
-       edge against ``high_lane | 2`` in ``clear_lanes[j] = ((LANE_BITS+1)'(j) >= high_lane);``
-       (``coverage_slot.sv`` line 70).
+       prover does not decide them. Mutant 10 ties low the value that ``stop_found_q`` takes in the walk's
+       ``LOOK`` when the bucket start is empty. The sign-off reports it at ``coverage_walk.sv`` line 341,
+       the first line of that branch (``if (bucket_q != 5'd31) begin``), but the change covers all three
+       outcomes of the branch, as ``stop_found_q <= 1'b0;`` would just after ``if (start_empty) begin``
+       (line 340). Mutant 31 compares lane 0 of slot 1's right edge against ``high_lane | 2`` in
+       ``clear_lanes[j] = ((LANE_BITS+1)'(j) >= high_lane);`` (``coverage_slot.sv`` line 70).
      - low
      - A bench case aimed at both (right edges ending on group boundaries, zero-width records, edges at and
        past the line end) passed on the RTL and on both mutants at both lane counts, so it was not added.
@@ -185,5 +187,59 @@ Bench runs are named as in ``designs/windward_x8.json``.
        changes lane 0 only where the slice ends on the group's lower boundary, which the slice setup never
        offers. ``doc/plan.rst`` gives the argument and the proofs.
      - ``make formal`` (in CI): both mutants proved equal to the RTL by k-induction with ``scan_en`` low,
-       each beside a failing control. The sets' proof assumes a free cell for every slice, which is not
-       proved.
+       each beside a failing control. Mutant 10 is proved twice, as the edited RTL and as the sign-off
+       draws it, with the same cell of the proof netlist tied low. The sets' proof assumes a free cell for
+       every slice, which is not proved.
+
+Spare cells and metal changes
+-----------------------------
+
+The plan's section on spare cells and the metal-programmable revision was read against the requirements,
+the interface and floorplan notes and the sign-off's help on its frozen and equivalence checks. The RTL
+change of release 1.3 (``REVISION`` and its tie pairs) and the metal change of release 1.3.1 take their
+reason from this section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-18
+     - The bench of release 1.2 probes 0x38 as unmapped and its cases hold STATUS with six flags, so
+       ``REVISION`` at 0x38 fails the ring test of 1.3, and ``APPLIED`` in STATUS bit 6 fails
+       ``param_switch`` and the clear test of 1.3.1.
+     - high
+     - The bench and case data follow each release. The model gives ``REVISION`` (word 8 of each case's
+       ``meta.hex``) and, from 1.3.1, bit 6 of STATUS. The unmapped probe moves to 0x3C, which stays unmapped.
+     - Bench runs ``ring`` and ``reset_core`` at both lane counts: they fail on the release 1.2 RTL at the
+       first ``REVISION`` read and pass on 1.3 (sign-off's bench in R18).
+   * - DR-19
+     - Synthesis can fold a metal-revision bit to the tie-low constant and leave ``u_rev_metal_<k>_lo``
+       driving nothing, and every check of 1.3 still passes. The fault shows only in the first metal
+       change, after the base masks exist.
+     - high
+     - Each bit drives pin A2 of a kept ``sg13g2_a21o_1`` (``u_regs/u_rev_read_<k>``) in the read path, and
+       the layout keeps the 16 tie cells and their nets out of repair. Before the base is frozen, a trial
+       metal change moves all eight nets on a copy of the 1.3 database.
+     - ``make trial-metal`` at both levels: the trial netlist reads ``REVISION`` as 0x000001FF in the bench's
+       ring test and proves equal to the RTL with metal revision 0xFF (R18).
+   * - DR-20
+     - Spares sized at one cluster every 350 um with a tie cell per input take about 23,700 um2, more than
+       the derivative's headroom of about 19,700 um2 to 62.5% utilization.
+     - medium
+     - The spares take at most 0.25% of the core at each level, with ties shared up to a fanout of 8:
+       29 cells and 379 um2 a cluster, 21 clusters in ``windward`` and 23 in ``windward_x8``.
+     - The floorplan check (area at most 0.25% of the core, placed utilization at most 62.50%) and
+       ``check_utilization`` of the routed layouts: 0.202% and 0.184%, 62.19% and 61.71% in R17.
+   * - DR-21
+     - The route and ECO stages repair antennas with new diodes, which a metal-only change cannot add, so a
+       hold fix routed from a distant cluster can break the antenna rule with no legal repair.
+     - medium
+     - Every cluster holds two ``sg13g2_antennanp`` diodes. The metal-change stage routes without diode
+       insertion and fails on any antenna violation, which is then fixed by a change of layer or a spare
+       diode.
+     - Sign-off's ``antenna`` and ``frozen`` checks on both 1.3.1 layouts.

@@ -525,6 +525,169 @@ changes is the same as for ``windward``, and a change must also leave the windwa
 die area joined the locked limits as a goal of at most 4,919,000 um2, and this layout is release 1.2 of the
 derivative (run R14).
 
+Spare cells and metal changes
+-----------------------------
+
+From release 1.3 the base layers of both levels carry spare cells and a revision that metal alone can
+change, so a late fix needs new masks for Metal1 to Metal5 and their vias only. ``REVISION`` (0x38, see
+:doc:`interface`) reads the base-layer revision in bits 15:8 and the metal revision in bits 7:0.
+
+Metal revision
+~~~~~~~~~~~~~~
+
+Each metal-revision bit has a pair of tie cells of its own, ``u_regs/u_rev_metal_<bit>_hi``
+(``sg13g2_tiehi``) and ``u_regs/u_rev_metal_<bit>_lo`` (``sg13g2_tielo``), and the bit's net is on one of
+them. The RTL parameter ``METAL_REVISION`` (define ``WINDWARD_METAL_REVISION``) picks the cell for each bit,
+and a metal change moves the net to the other cell. The bit reaches the read data through a kept AND-OR
+gate, ``u_regs/u_rev_read_<bit>`` (``sg13g2_a21o_1``), whose AND input pair is the REVISION select and the
+bit, so synthesis cannot fold the bit to a constant. The gate's OR input is tied low and is free for a
+later change to bring another read bit into bits 7:0. Synthesis keeps all 24 cells, and the layout places
+the 16 tie cells side by side in the register file's spare cluster and keeps them and their nets out of
+repair.
+
+Four nets are kept by name through synthesis, because a change to the STATUS flags needs them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Function
+   * - ``u_regs.write_status``
+     - a ring write to STATUS is taken this cycle
+   * - ``u_regs.status_selected``
+     - the ring request addresses STATUS
+   * - ``u_regs.revision_selected``
+     - the ring request addresses REVISION
+   * - ``u_seq.apply_done``
+     - a parameter set reaches the dose unit this cycle (``ARM`` bit 1 falls)
+
+Spare clusters
+~~~~~~~~~~~~~~
+
+Every cluster has the same mix. Its cells are named ``spare_<cluster>_<kind>_<n>``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+     - Area (um2)
+   * - ``flop``
+     - ``sg13g2_sdfrbpq_1`` on ``clk`` and the core reset
+     - 2
+     - 127.0
+   * - ``nand2``
+     - ``sg13g2_nand2_1``
+     - 3
+     - 21.8
+   * - ``nor2``
+     - ``sg13g2_nor2_1``
+     - 2
+     - 14.5
+   * - ``inv``
+     - ``sg13g2_inv_1``
+     - 3
+     - 16.3
+   * - ``mux2``
+     - ``sg13g2_mux2_1``
+     - 2
+     - 36.3
+   * - ``aoi21``
+     - ``sg13g2_a21oi_1``
+     - 2
+     - 18.1
+   * - ``oai21``
+     - ``sg13g2_o21ai_1``
+     - 2
+     - 18.1
+   * - ``xor2``
+     - ``sg13g2_xor2_1``
+     - 1
+     - 14.5
+   * - ``buf``, ``strong_buf``
+     - ``sg13g2_buf_2``, ``sg13g2_buf_4``
+     - 2, 1
+     - 32.7
+   * - ``delay``
+     - ``sg13g2_dlygate4sd3_1``
+     - 2
+     - 32.7
+   * - ``diode``
+     - ``sg13g2_antennanp``
+     - 2
+     - 10.9
+   * - ``tie``
+     - ``sg13g2_tielo``, one for every 8 tied inputs
+     - 5
+     - 36.3
+   * - Cluster
+     -
+     - 29
+     - 379.2
+
+Every gate input and the data input of each flop is tied low through a tie cell of the cluster, never
+straight to a rail, and a tie cell feeds at most 8 inputs. A diode's pin stays open. Every gate output is
+open. The flops take ``clk`` (or ``ring_clk``) from the clock tree, the reset of their domain from the reset
+tree and ``scan_en``, and the chain stitching puts them on the chains of their clock, so a metal change
+touches no chain and no tree.
+
+The clusters stand on a grid over the middle band: a column every ``core width / round(core width /
+350 um)``, about 350 um, and two rows at a quarter and three quarters of the band's height. A cluster that
+would overlap a macro's keep-out moves west or east by its own width. One more cluster, ``regs``, stands
+where the release 1.2 placement put the register file and ring node. It adds two flops on ``ring_clk`` and
+the ring reset, and holds the 16 revision tie cells. The cells are placed and fixed in the floorplan stage,
+after the macros and before global placement, 36 um wide and three to five rows high.
+
+The trial pass of release 1.3 (run R17) gave these figures. The greatest distance is measured
+Manhattan, from any point of a standard-cell row to the nearest cluster centre, and falls on rows in the
+gaps of the macro rows, outside the middle band.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - ``windward``
+     - ``windward_x8``
+   * - Clusters, grid and ``regs``
+     - 20 + 1
+     - 22 + 1
+   * - Grid pitch
+     - 346.1 x 457.1 um
+     - 345.1 x 512.0 um
+   * - Spare cells, ties included
+     - 612
+     - 670
+   * - Spare area, share of the core
+     - 8,098 um2, 0.202%
+     - 8,856 um2, 0.184%
+   * - Greatest distance from a row to a cluster
+     - 530.5 um (limit 600 um)
+     - 556.2 um (limit 600 um)
+   * - Utilization, placed and routed (limit 62.50%)
+     - 59.46%, 62.19%
+     - 59.44%, 61.71%
+
+The spares take at most 0.25% of the core at each level, and the floorplan check fails above it. It also
+counts the spares by cluster and kind, checks their tied inputs and open outputs, and measures the
+greatest distance from a standard-cell row to the nearest cluster centre.
+
+Metal changes
+~~~~~~~~~~~~~
+
+A metal change is a file of named connections on spare cells, tie pairs and existing nets, applied by the
+flow's metal-change stage to the released database, which is rebuilt from the release commit and checked
+against its recorded DEF hash.
+
+- It may touch Metal1 to Metal5 and Via1 to Via4 only.
+- No cell is added, removed, moved or resized, and neither synthesis nor placement runs.
+- Only the nets whose pins change are routed again, incrementally.
+- No antenna diode is inserted, since a diode is a new cell. An antenna violation is fixed by a change of
+  layer near the gate or by a spare diode.
+- Hold and slew are fixed with spare buffers and delay cells.
+- The result is judged by sign-off's ``frozen`` check against the released database, with the base layers,
+  clock tree, pins and outline kept, and by equivalence with the changed RTL synthesized again.
+
 Verification
 ------------
 
@@ -703,6 +866,11 @@ parameter. Each proof has a control, a change one line away that does alter an o
      - proved at depth 6, with every register of the two copies equal and ``stop_found_q`` equal from
        ``WAIT`` to ``READ2`` as invariants
      - ``bucket_q`` held in ``LOOK``: counterexample at step 3
+   * - Walk, mutants 10 and 11 as sign-off draws them: the next-state cell of ``stop_found_q`` whose
+       source starts at line 341 tied low in the proof netlist, found by its source position
+     - ``scan_en`` low
+     - proved at depth 6, and a cover shows that the change reaches ``stop_found_q``
+     - bit 0 of ``bucket_q``'s value stuck at 0 in the same branch: counterexample at step 3
    * - Slot, mutants 30 and 31
      - a valid slice has ``right_high > group * 2^GROUP_SHIFT``
      - proved at depth 4 (both lane counts); without the assumption a slice ending on the group's lower
