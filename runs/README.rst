@@ -171,3 +171,13 @@ violation count. Each run has its own record.
      - \-
      - 0 in all six sets and the main tables (deck), 9,800 s
      - 2,189,701
+   * - R17
+     - 026e55b (RTL), b40150c (flow)
+     - both levels to the final stage with the spare clusters and ``REVISION``; whole sign-off of
+       ``windward`` (all but ``record``)
+     - +0.392 (``windward``, sign-off), +0.151 (``windward_x8``, flow)
+     - 0
+     - +0.103, +0.069 (flow)
+     - \-
+     - 0 (router), 0 (deck, ``windward``)
+     - 1,694,777 and 2,171,265
