@@ -18,6 +18,14 @@ mkdir -p "$work/in" "$work/out"
 python3 "$(dirname "$0")/drop_output.py" scan_out "$golden" "$work/in/golden.v"
 python3 "$(dirname "$0")/drop_output.py" scan_out "$candidate" "$work/in/candidate.v"
 
+# The layout's spare cells have no partner in a synthesized netlist, and a register without one leaves the
+# paired proof undecided. They come out of the candidate where it has them, once shown to drive nothing but
+# other spares and scan inputs.
+if grep -q '^ *sg13g2_[a-z0-9_]* spare_' "$work/in/candidate.v"; then
+    python3 "$(dirname "$0")/drop_spares.py" "$work/in/candidate.v" "$work/in/candidate_cut.v"
+    mv "$work/in/candidate_cut.v" "$work/in/candidate.v"
+fi
+
 # JOB
 # Both sides are netlists whose registers keep their names, so they are paired one to one and compared from the
 # first frame. Scan is held off and the scan outputs are taken off both sides. Glitches and crossings of the two
