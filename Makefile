@@ -126,7 +126,7 @@ $(BUILD)/equiv/passed: $(BUILD)/equiv/inputs.sum
 
 $(BUILD)/equiv_final/inputs.sum: $(FLOW_FINAL_NETLIST) $(SYNTH_DIR)/windward.v FORCE
 	$(call content_stamp,$(EQUIV_NETLISTS) $(EQUIV_VERSION),$(FLOW_FINAL_NETLIST) $(SYNTH_DIR)/windward.v \
-	    tools/equiv_netlists.sh tools/drop_output.py)
+	    tools/equiv_netlists.sh tools/drop_output.py tools/drop_spares.py)
 
 $(BUILD)/equiv_final/passed: $(BUILD)/equiv_final/inputs.sum
 	rm -f $@
@@ -134,6 +134,17 @@ $(BUILD)/equiv_final/passed: $(BUILD)/equiv_final/inputs.sum
 	touch $@
 
 equiv: $(BUILD)/equiv/passed $(BUILD)/equiv_final/passed
+
+# The final netlist's spare cells leave the second proof, which must refuse a spare whose output reaches logic:
+# a copy of the netlist in which the first data pin reads a spare flop.
+.PHONY: equiv-spares-bad
+equiv-spares-bad: $(FLOW_FINAL_NETLIST)
+	@mkdir -p $(BUILD)/equiv_spares_bad
+	sed '0,/\.D([^)]*)/s//.D(spare_r0c0_flop_0_scan)/' $< > $(BUILD)/equiv_spares_bad/windward.v
+	! cmp -s $< $(BUILD)/equiv_spares_bad/windward.v
+	! $(PYTHON) tools/drop_spares.py $(BUILD)/equiv_spares_bad/windward.v $(BUILD)/equiv_spares_bad/cut.v \
+	    > $(BUILD)/equiv_spares_bad/cut.log 2>&1
+	grep -E '^drop_spares: spare_r0c0_flop_0/Q reaches ' $(BUILD)/equiv_spares_bad/cut.log
 
 # RELEASE 1.1 UNCHANGED
 # The four-lane block is synthesized again from the commit of release 1.1, in its own folder and with its own
@@ -185,7 +196,8 @@ SIGNOFF_FLAGS ?=
 .PHONY: level-signoff
 level-signoff: synth flow
 	status=0; $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_WHOLE_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=$$?; \
-	    $(MAKE) checks check-floorplan equiv views check-pins check-pins-bad timing-revisions && exit $$status
+	    $(MAKE) checks check-floorplan equiv equiv-spares-bad views check-pins check-pins-bad timing-revisions \
+	    && exit $$status
 
 ifeq ($(origin LEVEL),command line)
 signoff: level-signoff
