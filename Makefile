@@ -97,6 +97,7 @@ FLOW_SIGNOFF_REPORT = $(SIGNOFF_OUT)/report.json
 TIMING_PARASITICS = $(SIGNOFF_OUT)_timing_parasitics
 TIMING_CONFIG = $(CONFIG)
 -include flow/flow.mk
+-include flow/metal.mk
 
 # OWN CHECKS
 include scripts/checks.mk
@@ -220,7 +221,7 @@ signoff-drc-extra: flow
 # LEVEL-TARGET runs TARGET on that level, for example windward_x8-synth.
 LEVEL_TARGETS = rtl-lint sim synth flow floorplan place cts route eco final views views-readback views-readback-bad \
     equiv checks checks-bad check-floorplan check-floorplan-bad check-pins check-pins-bad timing-revisions signoff \
-    signoff-drc-extra layout-picture ci-level ci-bench ci-flow ci-layout ci-early ci-checks
+    signoff-drc-extra layout-picture trial-metal trial-metal-bad ci-level ci-bench ci-flow ci-layout ci-early ci-checks
 define level_target
 .PHONY: $(1)-$(2)
 $(1)-$(2):
