@@ -420,6 +420,41 @@ no arc in ``func``, with flat timing meeting their bounds by 4.55 ns (``rst_n``)
 (``ring_rst_n``) at slow. Under the kit's cell Liberty 0.1.4 the derivative reads about 0.16 ns slower at
 slow than its models state.
 
+Spare cells and the metal revision
+----------------------------------
+
+From release 1.3 both levels carry spare-cell clusters and a metal-programmable revision, so a late fix
+can be made in Metal1 to Metal5 and their vias alone. ``REVISION`` (0x38) tells the releases apart:
+
+==========  ===============  ===============  ==============
+Release     Base layers      Metal revision   ``REVISION``
+==========  ===============  ===============  ==============
+1.2         \-               \-               unmapped
+1.3         1                0                0x00000100
+==========  ===============  ===============  ==============
+
+Each cluster holds 29 cells: two scan flops on ``clk``, three NAND2, two NOR2, three inverters, two MUX2,
+two AOI21, two OAI21, one XOR2, two ``sg13g2_buf_2``, one ``sg13g2_buf_4``, two delay cells, two antenna
+diodes and five tie-low cells. The cluster ``regs`` adds two flops on ``ring_clk`` and holds the 16 tie cells
+of the metal revision. The cluster centres below come from the layout of run R17, which release 1.3
+rebuilt exactly, and the columns are spaced evenly to within 0.6 um:
+
+==========  ==============================  ==============================
+Cluster     ``windward`` (um)               ``windward_x8`` (um)
+==========  ==============================  ==============================
+``regs``    2752.6, 585.9                   2137.7, 1028.2
+row 0       y = 368.6                       y = 395.0
+row 1       y = 822.1                       y = 905.3
+columns     x = 182.9 + 346.1 k, k = 0..9   x = 182.4 + 345.1 k, k = 0..10
+==========  ==============================  ==============================
+
+A grid cluster is named ``spare_r<row>c<column>_<kind>_<n>``, and the layout pictures in ``doc/`` ring every
+cluster. A metal change is a file of connections applied by the flow's metal-change stage to the released
+database. It may use spare cells, the revision's tie pairs, the free OR input of each revision read gate
+(``u_regs/u_rev_read_<bit>``, pin B1) and the kept nets that the specification lists, and it must add,
+remove, move or resize no cell. The section "Spare cells and metal changes" of the specification gives the
+rules. A metal change keeps the pins, outline and supply straps of its base release.
+
 Open items
 ----------
 
