@@ -17,7 +17,8 @@ Views
 reads each of them with a tool other than the one that wrote it. A view that cannot be written stops
 ``make views`` with an error that names it, and so does a missing sign-off report. The figures below come
 from run R08, which read back the views of the release 1.1 layout. Release 1.2 keeps that layout, and
-run R15 read its views back again with the same figures.
+run R15 read its views back again with the same figures. Release 1.3 has a new layout, and run R18 read its
+views back, but the figures below were not taken from that run.
 
 .. list-table::
    :header-rows: 1
@@ -76,29 +77,29 @@ Cell Liberty revision
 The block is signed off with the platform's copy of the kit's cell Liberty, revision 0.1.3, and the timing
 models are written with it. The kit's current revision 0.1.4 has the same delay and constraint tables within
 15 ps, but gives every input pin a capacitance range about 10% either side of the old value, and the timer
-loads setup paths with the top of that range and hold paths with the bottom. On the release 1.2 layouts,
-with sign-off's parasitics, in every mode and corner that sign-off times (run R14, ``make timing-revisions``):
+loads setup paths with the top of that range and hold paths with the bottom. On the release 1.3 layouts,
+with sign-off's parasitics, in every mode and corner that sign-off times (run R18, ``make timing-revisions``):
 
 =====================  ===============  ===============  ==============  ==============
 ``windward``           Setup, 0.1.3     Setup, 0.1.4     Hold, 0.1.3     Hold, 0.1.4
 =====================  ===============  ===============  ==============  ==============
-``func`` slow          +0.423 ns        +0.228 ns        +0.335 ns       +0.298 ns
-``func`` typical       +2.297 ns        +2.268 ns        +0.196 ns       +0.151 ns
-``func`` fast          +2.582 ns        +2.553 ns        +0.110 ns       +0.082 ns
-``shift`` slow         +17.828 ns       +17.787 ns       +0.335 ns       +0.298 ns
-``shift`` typical      +20.188 ns       +20.156 ns       +0.196 ns       +0.151 ns
-``shift`` fast         +21.518 ns       +21.473 ns       +0.110 ns       +0.082 ns
+``func`` slow          +0.388 ns        +0.216 ns        +0.319 ns       +0.282 ns
+``func`` typical       +2.245 ns        +2.208 ns        +0.187 ns       +0.156 ns
+``func`` fast          +2.548 ns        +2.518 ns        +0.103 ns       +0.075 ns
+``shift`` slow         +17.623 ns       +17.538 ns       +0.320 ns       +0.283 ns
+``shift`` typical      +20.006 ns       +19.941 ns       +0.187 ns       +0.156 ns
+``shift`` fast         +21.338 ns       +21.285 ns       +0.103 ns       +0.075 ns
 =====================  ===============  ===============  ==============  ==============
 
 =====================  ===============  ===============  ==============  ==============
 ``windward_x8``        Setup, 0.1.3     Setup, 0.1.4     Hold, 0.1.3     Hold, 0.1.4
 =====================  ===============  ===============  ==============  ==============
-``func`` slow          +0.360 ns        +0.199 ns        +0.304 ns       +0.268 ns
-``func`` typical       +2.146 ns        +2.108 ns        +0.183 ns       +0.155 ns
-``func`` fast          +2.519 ns        +2.486 ns        +0.109 ns       +0.087 ns
-``shift`` slow         +17.464 ns       +17.371 ns       +0.304 ns       +0.268 ns
-``shift`` typical      +19.897 ns       +19.825 ns       +0.183 ns       +0.155 ns
-``shift`` fast         +21.260 ns       +21.204 ns       +0.109 ns       +0.087 ns
+``func`` slow          +0.339 ns        +0.181 ns        +0.323 ns       +0.289 ns
+``func`` typical       +2.267 ns        +2.215 ns        +0.191 ns       +0.162 ns
+``func`` fast          +2.562 ns        +2.531 ns        +0.109 ns       +0.087 ns
+``shift`` slow         +17.357 ns       +17.272 ns       +0.323 ns       +0.289 ns
+``shift`` typical      +19.853 ns       +19.789 ns       +0.191 ns       +0.162 ns
+``shift`` fast         +21.271 ns       +21.220 ns       +0.109 ns       +0.087 ns
 =====================  ===============  ===============  ==============  ==============
 
 A chip timed with revision 0.1.4 therefore sees either block up to 0.2 ns slower at slow, up to 0.05 ns
@@ -309,15 +310,16 @@ needs a lockup latch. The chains exist only in the layout netlist, since the RTL
      - Flops each
    * - 0 to 14
      - ``clk``
-     - 889 (chains 0, 2, 4, 5, 7, 9, 10, 12, 14) or 888 (the others)
+     - 892 (chains 1, 3, 6, 8, 11, 13) or 891 (the others)
    * - 15
      - ``ring_clk``
-     - 70
+     - 72
 
-The lengths are those of the release 1.1 layout (run R08), 13,399 flops in all. In ``shift`` both clocks run at
-25 MHz with ``scan_en`` and ``test_mode`` held at 1, so a full load of the longest chain takes 889 cycles
-(35.6 us). ``scan_en`` shifts the chains and opens every clock gate, and ``test_mode`` bypasses the reset
-synchronizers. Both are held at 0 in ``func``, where a value on ``scan_out`` is not defined.
+The lengths are those of the release 1.3 layout (run R18), 13,443 flops in all, the 44 spare flops
+included. In ``shift`` both clocks run at 25 MHz with ``scan_en`` and ``test_mode`` held at 1, so a full
+load of the longest chain takes 892 cycles (35.7 us). ``scan_en`` shifts the chains and opens every clock
+gate, and ``test_mode`` bypasses the reset synchronizers. Both are held at 0 in ``func``, where a value on
+``scan_out`` is not defined.
 
 Timing models
 -------------

@@ -181,3 +181,14 @@ violation count. Each run has its own record.
      - \-
      - 0 (router), 0 (deck, ``windward``)
      - 1,694,777 and 2,171,265
+   * - R18
+     - 4e6c7d4, clean checkout
+     - both levels, sign-off record in a run of its own, then whole sign-off with the release bars, own checks,
+       equivalence, views, pins against release 1.2, timing under both revisions, view read-back, trial metal
+       change; release 1.3
+     - +0.392 (``windward``), +0.340 (``windward_x8``), sign-off
+     - 0
+     - +0.103, +0.109
+     - \-
+     - 0 (router), 0 (deck)
+     - 1,694,777 and 2,171,265

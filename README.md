@@ -16,113 +16,141 @@ the unit pipelines are in [doc/units.rst](doc/units.rst), the review table in
 [doc/integration.rst](doc/integration.rst). Runs that decided something are recorded in [runs/](runs/).
 The layout of the derivative is in [doc/windward_x8_layout.png](doc/windward_x8_layout.png).
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit cecc772. In a fresh clone with an empty build folder, `make signoff
-SIGNOFF_FLAGS=--release` rebuilt both levels from the RTL to GDS and ran the whole sign-off on each with the
-release bars (run R14; its record gives the two commits on the way to cecc772, which changed no file that the
-layout or sign-off reads). Both ended in SIGNOFF PASS:
+Release 1.3 is commit 4e6c7d4. It freezes the base layers of both levels for later fixes in metal alone:
+the read-only `REVISION` register at 0x38 (base-layer revision 1, metal revision 0), whose metal bits come
+from kept pairs of tie cells, and spare-cell clusters placed and fixed over the middle band (see "Spare cells
+and metal changes" in the specification). Outline, pins, macro places, rows and pin windows are those of
+release 1.2, and `make check-pins` found the LEF pin shapes of both levels equal to release 1.2's.
+
+A fresh clone with an empty build folder and an empty `HOME` built both levels from the RTL to GDS, wrote the
+sign-off record in a run of its own with `--record` (sign-off refuses `--record` beside `--release`), and then
+ran `make signoff SIGNOFF_FLAGS=--release` on each level (run R18). Both ended in SIGNOFF PASS with the lock
+and the record judged:
 
     SIGNOFF PASS windward: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS windward_x8: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-In the same run the project's own checks (four-state reset check on the RTL and the synthesized netlist,
-scan shift through every chain, utilization, clock trees, the floorplan check), both equivalence proofs, the
-hand-off views and the timing under both cell Liberty revisions passed at each level. `windward` is release
-1.1's layout again (final DEF sha256 ea03f5d3), and the derivative's final DEF is bffc9bf8. `make
-views-readback` read every view of both levels back (run R15). The kit's extra DRC rule sets ran to the end on the
-derivative's layout and found no marker in any of the six sets or the main tables, in 9,814 s for the whole
-make target (run R16). They found no marker on `windward`'s layout, the same as release 1.1's (run R09).
+In the same runs the project's own checks (reset X on the RTL and the synthesized netlist, scan shift through
+every chain, utilization, clock trees, the floorplan check with the spares), both equivalence proofs, the
+hand-off views, the pin comparison with release 1.2 and the timing under both cell Liberty revisions passed
+at each level. The final DEFs have sha256 6c3afca4 (`windward`) and 4111b1e3 (`windward_x8`). `make
+trial-metal` moved all eight metal-revision nets to their tie-high cells on a copy of each final database:
+the ring test read `REVISION` as 0x000001FF on the trial netlists, and both proved equal to the RTL at metal
+revision 0xFF (R18). `make views-readback` read every view of `windward` back, and every view of `windward_x8`
+but for two antenna figures (see Open). The kit's extra DRC rule sets were not run on these layouts.
 
 ### `windward`, four lanes
 
 | Target (specification, locked limits) | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock 155 MHz, functional mode, setup at slow (1.08 V, 125 C) | 6.45 ns, 0.19 ns uncertainty, 5% OCV | +0.424 ns; +0.228 ns under the kit's cell Liberty 0.1.4 | R14 at cecc772 sign-off; `make timing-revisions` |
-| Setup, functional mode, typical / fast | 6.45 ns | +2.297 / +2.582 ns; +2.268 / +2.553 ns under 0.1.4 | R14 at cecc772 |
-| Hold, functional mode, slow / typical / fast | 0.05 ns uncertainty | +0.335 / +0.196 / +0.110 ns; +0.298 / +0.151 / +0.082 ns under 0.1.4 | R14 at cecc772 |
-| Scan shift mode at 25 MHz, setup slow / typical / fast | 40 ns | +17.824 / +20.187 / +21.516 ns; +17.787 / +20.156 / +21.473 ns under 0.1.4 | R14 at cecc772 |
-| Scan shift mode, hold slow / typical / fast | 0.05 ns uncertainty | +0.335 / +0.196 / +0.110 ns; +0.298 / +0.151 / +0.082 ns under 0.1.4 | R14 at cecc772 |
-| Ring clock | 25 MHz, asynchronous to `clk` | crossings check passed, 1,116 crossings each listed with its scheme | R14 at cecc772 sign-off |
-| Port budgets: stream 2.9 ns, planes 2.6 ns, ready 3.2 ns, ring 16 ns, scan 40% | against the mean clock arrival (2.07 ns at slow) | met at every corner; port skew 0.091 ns on `clk` (at most 0.5) | R14 at cecc772 sign-off |
-| Port drivers and loads | `sg13g2_buf_4`, 20 fF | slew, capacitance and fanout met at every corner | R14 at cecc772 sign-off |
-| Full scan and clock gating | every register on a chain | 13,399 flops in 16 chains (15 on `clk`, one on `ring_clk`), each shifted through; the RTL's clock gates opened by `scan_en` | R14 at cecc772, `make checks` |
-| Utilization | 62% at freeze | 61.91% (routed, at most 62.50% in the floorplan check) | R14 at cecc772 |
-| Outline, die area | 3:1, at most 4,106,000 um2 | die 3481.44 x 1179.36 um, 4,105,871 um2; core 3461.28 x 1156.68 um | R14 at cecc772 sign-off |
-| Size | about 100,000 placed instances; at most 200,000 cells | 100,927 placed, 81,084 synthesized (76,463 without buffers and ties), 13,399 registers | R14 at cecc772 sign-off |
-| Line time on the sustained workload | 2048/4 + 24 = 536 cycles | 520 cycles (ratio 0.970) | R14 at cecc772 sign-off, bench run `workload` |
-| Bit-exact against the model | every word | 11 of 11 bench runs pass, every plane word compared | R14 at cecc772 sign-off |
-| Hold within 3 cycles of `plane_ready` falling; same-cycle parameter switch | asserted | held in the `backpressure` and `param_switch` runs | R14 at cecc772 sign-off |
-| Static IR drop | 3% per rail | 0.079% (0.95 mV) on VDD, 0.074% on VSS | R14 at cecc772 sign-off |
-| Routing on Metal1 to Metal5, grid on Metal5 and TopMetal1 | no violation | 0 router violations, 0 antenna violations | R14 at cecc772 sign-off |
-| DRC, main rules; LVS | clean | 0 markers; clean, 243,488 instances compared | R14 at cecc772 sign-off |
-| DRC, the kit's extra rule sets | clean | 0 markers in all six sets on this layout | R09 at 694f505 (release 1.1, same DEF) |
-| Coverage | 90% of lines and branches | 99.30% and 98.59% | R14 at cecc772 sign-off |
-| Mutants | 85% of all, 70% of control | 28 of 30 (93.3%), 20 of 20 | R14 at cecc772 sign-off |
-| Equivalence | proved | final netlist against synthesis in sign-off; synthesis against the RTL and the final netlist against synthesis in `make equiv` | R14 at cecc772 |
-| Power on the sustained workload | reported | 81.7 mW at typical (clock tree 20.0 mW, SRAMs 17.1 mW) | R14 at cecc772 sign-off |
-| Hand-off views | read back by another tool | every view read back, SPEF equal to sign-off's, every model port within its derate share | R14 at cecc772, `make views-readback` (R15) |
+| Core clock 155 MHz, functional mode, setup at slow (1.08 V, 125 C) | 6.45 ns, 0.19 ns uncertainty, 5% OCV | +0.392 ns; +0.216 ns under the kit's cell Liberty 0.1.4 | R18 at 4e6c7d4 sign-off; `make timing-revisions` |
+| Setup, functional mode, typical / fast | 6.45 ns | +2.245 / +2.548 ns; +2.208 / +2.518 ns under 0.1.4 | R18 at 4e6c7d4 |
+| Hold, functional mode, slow / typical / fast | 0.05 ns uncertainty | +0.320 / +0.187 / +0.103 ns; +0.282 / +0.156 / +0.075 ns under 0.1.4 | R18 at 4e6c7d4 |
+| Scan shift mode at 25 MHz, setup slow / typical / fast | 40 ns | +17.616 / +20.003 / +21.335 ns; +17.538 / +19.941 / +21.285 ns under 0.1.4 | R18 at 4e6c7d4 |
+| Scan shift mode, hold slow / typical / fast | 0.05 ns uncertainty | +0.320 / +0.187 / +0.103 ns; +0.283 / +0.156 / +0.075 ns under 0.1.4 | R18 at 4e6c7d4 |
+| Ring clock | 25 MHz, asynchronous to `clk` | crossings check passed, 1,116 crossings each listed with its scheme | R18 at 4e6c7d4 sign-off |
+| Port budgets: stream 2.9 ns, planes 2.6 ns, ready 3.2 ns, ring 16 ns, scan 40% | against the mean clock arrival (1.81 ns at slow) | met at every corner; port skew 0.116 ns on `clk` (at most 0.5) | R18 at 4e6c7d4 sign-off |
+| Port drivers and loads | `sg13g2_buf_4`, 20 fF | slew, capacitance and fanout met at every corner | R18 at 4e6c7d4 sign-off |
+| Full scan and clock gating | every register on a chain | 13,443 flops in 16 chains (15 on `clk`, one on `ring_clk`), the 44 spare flops included, each shifted through; the RTL's clock gates opened by `scan_en` | R18 at 4e6c7d4, `make checks` |
+| Spare cells | at most 0.25% of the core | 21 clusters, 612 cells, 8,098 um2 (0.202%); every row within 530.5 um of a cluster (at most 600 um) | R18 at 4e6c7d4, `make check-floorplan` |
+| `REVISION` and its metal bits | 0x00000100; each bit movable in metal | read in the bench; trial change read 0x000001FF at gate level and proved equal to the RTL at metal revision 0xFF | R18 at 4e6c7d4, `make trial-metal` |
+| Utilization | 62% at freeze, at most 62.50% | 62.19% (routed), 59.46% (placed) | R18 at 4e6c7d4 |
+| Outline, die area | 3:1, at most 4,106,000 um2 | die 3481.44 x 1179.36 um, 4,105,871 um2; core 3461.28 x 1156.68 um; pins equal to release 1.2's | R18 at 4e6c7d4 sign-off, `make check-pins` |
+| Size | about 100,000 placed instances; at most 200,000 cells | 101,575 placed, 80,662 synthesized (78,816 without buffers and ties), 13,399 registers | R18 at 4e6c7d4 sign-off |
+| Line time on the sustained workload | 2048/4 + 24 = 536 cycles | 520 cycles (ratio 0.970) | R18 at 4e6c7d4 sign-off, bench run `workload` |
+| Bit-exact against the model | every word | 11 of 11 bench runs pass, every plane word compared | R18 at 4e6c7d4 sign-off |
+| Hold within 3 cycles of `plane_ready` falling; same-cycle parameter switch | asserted | held in the `backpressure` and `param_switch` runs | R18 at 4e6c7d4 sign-off |
+| Static IR drop | 3% per rail | 0.077% (0.93 mV) on VDD, 0.080% (0.96 mV) on VSS | R18 at 4e6c7d4 sign-off |
+| Routing on Metal1 to Metal5, grid on Metal5 and TopMetal1 | no violation | 0 router violations, 0 antenna violations | R18 at 4e6c7d4 sign-off |
+| DRC, main rules; LVS | clean | 0 markers; clean, 243,337 instances compared | R18 at 4e6c7d4 sign-off |
+| DRC, the kit's extra rule sets | clean | not run on the release 1.3 layout (see Open) | \- |
+| Coverage | 90% of lines and branches | 99.30% and 98.59% | R18 at 4e6c7d4 sign-off |
+| Mutants | 85% of all, 70% of control | 28 of 30 (93.3%), 20 of 20 | R18 at 4e6c7d4 sign-off |
+| Equivalence | proved | final netlist against synthesis in sign-off; synthesis against the RTL and the final netlist, spares taken out, against synthesis in `make equiv` | R18 at 4e6c7d4 |
+| Power on the sustained workload | reported | 82.5 mW at typical (clock tree 20.5 mW, SRAMs 17.1 mW) | R18 at 4e6c7d4 sign-off |
+| Hand-off views | read back by another tool | every view read back, SPEF equal to sign-off's, every model port within its derate share | R18 at 4e6c7d4, `make views-readback` |
 
 ### `windward_x8`, eight lanes
 
 | Target (specification, locked limits) | Limit | Measured | Source |
 |---|---|---|---|
-| Lanes | 8 (locked goal) | 8 | R14 at cecc772 sign-off |
-| Line time on the sustained workload `workload_lanes8` | 280 cycles | 269 cycles (ratio 0.961) | R14 at cecc772 sign-off |
-| Core clock 155 MHz, functional mode, setup at slow (1.08 V, 125 C) | 6.45 ns, 0.19 ns uncertainty, 5% OCV | +0.361 ns; +0.199 ns under the kit's cell Liberty 0.1.4 | R14 at cecc772 sign-off; `make timing-revisions` |
-| Setup, functional mode, typical / fast | 6.45 ns | +2.146 / +2.519 ns; +2.108 / +2.486 ns under 0.1.4 | R14 at cecc772 |
-| Hold, functional mode, slow / typical / fast | 0.05 ns uncertainty | +0.304 / +0.183 / +0.109 ns; +0.268 / +0.155 / +0.087 ns under 0.1.4 | R14 at cecc772 |
-| Scan shift mode at 25 MHz, setup slow / typical / fast | 40 ns | +17.461 / +19.896 / +21.260 ns; +17.371 / +19.825 / +21.204 ns under 0.1.4 | R14 at cecc772 |
-| Scan shift mode, hold slow / typical / fast | 0.05 ns uncertainty | +0.304 / +0.183 / +0.109 ns; +0.268 / +0.155 / +0.087 ns under 0.1.4 | R14 at cecc772 |
-| Ring clock | 25 MHz, asynchronous to `clk` | crossings check passed, 1,116 crossings each listed with its scheme | R14 at cecc772 sign-off |
-| Port budgets: stream 2.9 ns, planes 2.6 ns, ready 3.2 ns, ring 16 ns, scan 40% | against the mean clock arrival (1.86 ns at slow) | met at every corner; port skew 0.077 ns on `clk` (at most 0.5) | R14 at cecc772 sign-off |
-| Port drivers and loads | `sg13g2_buf_4`, 20 fF | slew, capacitance and fanout met at every corner | R14 at cecc772 sign-off |
-| Full scan and clock gating | every register on a chain | 15,823 flops in 16 chains (15 on `clk`, one on `ring_clk`), each shifted through; the RTL's clock gates opened by `scan_en` | R14 at cecc772, `make checks` |
-| Utilization | 62% at freeze | 62.09% (routed, at most 62.50% in the floorplan check) | R14 at cecc772 |
-| Outline, die area | 3:1, at most 4,919,000 um2 (locked goal) | die 3816.00 x 1288.98 um, 4,918,748 um2; core 3795.84 x 1266.30 um | R14 at cecc772 sign-off |
-| Size | at most 280,000 cells | 138,246 placed, 115,035 synthesized (112,425 without buffers and ties), 15,823 registers | R14 at cecc772 sign-off |
-| Bit-exact against the model | every word | 12 of 12 bench runs pass, every plane word compared | R14 at cecc772 sign-off |
-| Hold within 3 cycles of `plane_ready` falling; same-cycle parameter switch | asserted | held in the `backpressure` and `param_switch` runs at 8 lanes | R14 at cecc772 sign-off |
-| Static IR drop | 3% per rail | 0.080% (0.96 mV) on VDD, 0.087% (1.05 mV) on VSS | R14 at cecc772 sign-off |
-| Routing on Metal1 to Metal5, grid on Metal5 and TopMetal1 | no violation | 0 router violations, 0 antenna violations | R14 at cecc772 sign-off |
-| DRC, main rules; LVS | clean | 0 markers; clean, 313,664 instances compared | R14 at cecc772 sign-off |
-| DRC, the kit's extra rule sets | clean | 0 markers in all six sets and the main rules, 862 rules, 9,800 s | R16 at cecc772, `make signoff-drc-extra` |
-| Coverage | 90% of lines and branches | 99.30% and 98.60% | R14 at cecc772 sign-off |
-| Mutants | 85% of all, 70% of control | 28 of 30 (93.3%), 20 of 20 | R14 at cecc772 sign-off |
-| Equivalence | proved | final netlist against synthesis in sign-off; synthesis against the RTL and the final netlist against synthesis in `make equiv` | R14 at cecc772 |
-| Power on the sustained workload | reported | 118.1 mW at typical (clock tree 27.1 mW, SRAMs 26.4 mW) | R14 at cecc772 sign-off |
-| Hand-off views | read back by another tool | every view read back, SPEF equal to sign-off's, every model port within its derate share (largest difference 8 ps against 100 ps) | R14 at cecc772, `make views-readback` (R15) |
+| Lanes | 8 (locked goal) | 8 | R18 at 4e6c7d4 sign-off |
+| Line time on the sustained workload `workload_lanes8` | 280 cycles | 269 cycles (ratio 0.961) | R18 at 4e6c7d4 sign-off |
+| Core clock 155 MHz, functional mode, setup at slow (1.08 V, 125 C) | 6.45 ns, 0.19 ns uncertainty, 5% OCV | +0.340 ns; +0.181 ns under the kit's cell Liberty 0.1.4 | R18 at 4e6c7d4 sign-off; `make timing-revisions` |
+| Setup, functional mode, typical / fast | 6.45 ns | +2.267 / +2.562 ns; +2.215 / +2.531 ns under 0.1.4 | R18 at 4e6c7d4 |
+| Hold, functional mode, slow / typical / fast | 0.05 ns uncertainty | +0.323 / +0.191 / +0.109 ns; +0.289 / +0.162 / +0.087 ns under 0.1.4 | R18 at 4e6c7d4 |
+| Scan shift mode at 25 MHz, setup slow / typical / fast | 40 ns | +17.355 / +19.853 / +21.271 ns; +17.272 / +19.789 / +21.220 ns under 0.1.4 | R18 at 4e6c7d4 |
+| Scan shift mode, hold slow / typical / fast | 0.05 ns uncertainty | +0.323 / +0.191 / +0.109 ns; +0.289 / +0.162 / +0.087 ns under 0.1.4 | R18 at 4e6c7d4 |
+| Ring clock | 25 MHz, asynchronous to `clk` | crossings check passed, 1,116 crossings each listed with its scheme | R18 at 4e6c7d4 sign-off |
+| Port budgets: stream 2.9 ns, planes 2.6 ns, ready 3.2 ns, ring 16 ns, scan 40% | against the mean clock arrival (2.07 ns at slow) | met at every corner; port skew 0.098 ns on `clk` (at most 0.5) | R18 at 4e6c7d4 sign-off |
+| Port drivers and loads | `sg13g2_buf_4`, 20 fF | slew, capacitance and fanout met at every corner | R18 at 4e6c7d4 sign-off |
+| Full scan and clock gating | every register on a chain | 15,871 flops in 16 chains (15 on `clk`, one on `ring_clk`), the 48 spare flops included, each shifted through; the RTL's clock gates opened by `scan_en` | R18 at 4e6c7d4, `make checks` |
+| Spare cells | at most 0.25% of the core | 23 clusters, 670 cells, 8,856 um2 (0.184%); every row within 556.2 um of a cluster (at most 600 um) | R18 at 4e6c7d4, `make check-floorplan` |
+| `REVISION` and its metal bits | 0x00000100; each bit movable in metal | read in the bench; trial change read 0x000001FF at gate level and proved equal to the RTL at metal revision 0xFF | R18 at 4e6c7d4, `make trial-metal` |
+| Utilization | 62% at freeze, at most 62.50% | 61.71% (routed), 59.44% (placed) | R18 at 4e6c7d4 |
+| Outline, die area | 3:1, at most 4,919,000 um2 (locked goal) | die 3816.00 x 1288.98 um, 4,918,748 um2; core 3795.84 x 1266.30 um; pins equal to release 1.2's | R18 at 4e6c7d4 sign-off, `make check-pins` |
+| Size | at most 280,000 cells | 137,307 placed, 114,187 synthesized (111,448 without buffers and ties), 15,823 registers | R18 at 4e6c7d4 sign-off |
+| Bit-exact against the model | every word | 12 of 12 bench runs pass, every plane word compared | R18 at 4e6c7d4 sign-off |
+| Hold within 3 cycles of `plane_ready` falling; same-cycle parameter switch | asserted | held in the `backpressure` and `param_switch` runs at 8 lanes | R18 at 4e6c7d4 sign-off |
+| Static IR drop | 3% per rail | 0.086% (1.03 mV) on VDD, 0.078% (0.94 mV) on VSS | R18 at 4e6c7d4 sign-off |
+| Routing on Metal1 to Metal5, grid on Metal5 and TopMetal1 | no violation | 0 router violations, 0 antenna violations | R18 at 4e6c7d4 sign-off |
+| DRC, main rules; LVS | clean | 0 markers; clean, 316,041 instances compared | R18 at 4e6c7d4 sign-off |
+| DRC, the kit's extra rule sets | clean | not run on the release 1.3 layout (see Open) | \- |
+| Coverage | 90% of lines and branches | 99.30% and 98.60% | R18 at 4e6c7d4 sign-off |
+| Mutants | 85% of all, 70% of control | 28 of 30 (93.3%), 20 of 20 | R18 at 4e6c7d4 sign-off |
+| Equivalence | proved | final netlist against synthesis in sign-off; synthesis against the RTL and the final netlist, spares taken out, against synthesis in `make equiv` | R18 at 4e6c7d4 |
+| Power on the sustained workload | reported | 118.6 mW at typical (clock tree 27.5 mW, SRAMs 26.4 mW) | R18 at 4e6c7d4 sign-off |
+| Hand-off views | read back by another tool | SPEF equal to sign-off's, every model port within its derate share; two antenna figures of the LEF outside the check's band (see Open) | R18 at 4e6c7d4, `make views-readback` |
 
 Setup and hold are the sign-off's, at each mode and corner with extracted parasitics and 5% OCV. The
 figures under the kit's cell Liberty 0.1.4 come from `make timing-revisions` on sign-off's parasitics. The
 typical corner is 1.20 V, 25 C.
 
-### Changed since release 1.1
+### Changed since release 1.2
 
-- The derivative `windward_x8` is closed and released beside `windward`: the macro clock pins are taken from
-  tree nets within reach (run R13), its die area of at most 4,919,000 um2 is a locked limit, its views are
-  read back and its extra DRC rule sets ran.
-- `make timing-revisions` also times the typical corner under both cell Liberty revisions, so every corner
-  that sign-off times is timed under both.
-- `make formal` proves the surviving mutants of both levels equal to the design at module level, each beside
-  a control change that must fail, and runs in CI (see "Proofs of the survivors" in the specification).
-- The floorplan check joins settings that span two lines and fails on a line that it cannot read.
-- The flow is one library (`flow/lib`) with a folder a level. The whole `make signoff` of `windward` rebuilt
-  release 1.1's final DEF from it exactly.
+- `REVISION` at 0x38 reads the base-layer and metal revisions. Each metal bit has a kept pair of tie cells
+  and a kept AND-OR gate in the read path, and four nets are kept by name for changes to the STATUS flags.
+  The bench reads `REVISION` after reset and in the ring test, and probes 0x3C as unmapped in place of 0x38.
+- Spare-cell clusters stand on a grid at both levels, with their inputs tied and outputs open and their flops
+  on the chains and trees. The floorplan check counts and traces them, and bounds the placed utilization at
+  62.50%.
+- The flow has a metal-change stage, which applies a file of named connections to a released database and
+  fails on any added, removed, moved or resized cell, antenna or DRC violation. `make trial-metal` runs it.
+- The netlist proof takes the spare cells out of the layout netlist after tracing their outputs, since
+  unpaired spare flops left it undecided.
+- `make formal` also proves the walk's mutants as sign-off draws them (DR-17 is corrected).
+- The layout pictures span exactly the die and ring the spare clusters.
 
 ### Open
 
+- The view read-back of `windward_x8` failed two antenna checks. The LEF gives `ring_out_data[0]` 11.467 um2
+  of partial Metal5 area against 11.387 um2 that the check computes from the DEF, where the route joins
+  overlapping Metal5 segments, and gives `ring_clk` a cumulative area ratio of 1.802 on Metal4 against
+  1.631, 1.105 times it, outside the band of 0.99 to 1.1. Both err towards more area, so a chip's antenna
+  check that uses the LEF is the stricter for them. The cause in the view writer was not traced (R18).
+- The kit's extra DRC rule sets were not run on the release 1.3 layouts. They are due on the layouts of the
+  metal change (release 1.3.1), and they check the SRAMs as black boxes without the density rules.
 - Mutants 11 and 30 of `windward` and 10 and 31 of `windward_x8` survive the bench, and sign-off's prover
   does not decide them. `make formal` proves them at module level, but only with `scan_en` low, and the
   coverage sets' proof assumes a free cell for every offered slice, which rests on the walk's reservation
   that no proof covers. The skip cache's stop entry is barely observed by the bench (see "Proofs of the
   survivors" in the specification).
-- The `rtl` check of sign-off is not a full proof: it rests 984 of 42,655 compare points of `windward` and
-  1,578 of 49,927 of `windward_x8` on 20,000 random cycles (R14).
-- The strip capture registers of the derivative reach the fetch's window registers within 1.75 mm (mean
-  0.87 mm), against the plan's 0.8 mm. The path keeps 2.47 ns of slack (see the floorplan notes).
+- The `rtl` check of sign-off is not a full proof: it rests 993 of 42,655 compare points of `windward` and
+  1,611 of 49,927 of `windward_x8` on 20,000 random cycles (R18).
+- The strip capture registers of the derivative reached the fetch's window registers within 1.75 mm in
+  release 1.2, against the plan's 0.8 mm, with 2.47 ns of slack. The reach was not measured again on the
+  release 1.3 layout.
 - The chip's antenna check at the pins with the least margin (see the integration notes).
-- The extra DRC rule sets check the SRAMs as black boxes, and the density rules were not run.
+- The netlist proof of the metal change of release 1.3.1 must pair a used spare flop with its RTL register,
+  which the cut of unused spares does not do.
+
+## Earlier releases
+
+Release 1.2 is commit cecc772 (run R14; views read back in R15, the derivative's extra DRC rule sets in R16).
+Release 1.1 is commit 694f505 (run R08; extra DRC rule sets in R09). Their records in [runs/](runs/) give
+their figures.
 
 ## Building and testing
 
@@ -145,9 +173,11 @@ configuration in `signoff/LEVEL.toml`.
 | `make views` | GDS, LEF, Liberty of each mode at slow and fast, netlist, SPEF, SDC by mode, pin order and sign-off excerpt into `build/views` |
 | `make views-readback` | Reads every view back with another tool |
 | `make timing-revisions` | Times the final layout at every mode and corner that sign-off times, under the platform's and the kit's cell Liberty with sign-off's parasitics |
-| `make equiv` | Equivalence of the last netlist of the flow with the RTL |
+| `make equiv` | Equivalence of the last netlist of the flow with the RTL (`make equiv-spares-bad` shows the spare cut refuse a spare that feeds logic) |
 | `make checks` | The project's own checks: reset X, scan shift, utilization, clock trees |
-| `make check-floorplan` | The floorplan check on the placed DEF: outline, macros, well keep-outs, pin order, scan |
+| `make check-floorplan` | The floorplan check on the placed DEF: outline, macros, well keep-outs, pin order, scan, spare clusters |
+| `make check-pins` | The LEF pin shapes of the views against release 1.2's lists |
+| `make trial-metal` | A metal change on a copy of the final database that sets every metal-revision bit, then the ring test on its netlist (REVISION 0x000001FF) and its proofs against the RTL at metal revision 0xFF |
 | `make formal` | Module-level proofs of the surviving mutants, each beside a control that must fail |
 | `make signoff` | Every level from a clean checkout to GDS, the whole sign-off, then the project's checks, equivalence, the views and the timing under both revisions (outside CI) |
 | `make paths` | The worst path of each class that the lane count stretches, and the reach of the enables, on a stage's database |
