@@ -190,4 +190,9 @@ cases failed with their own messages. On ``windward_x8`` 39 checks passed and tw
 The route of ``ring_out_data[0]`` joins overlapping Metal5 segments near the pin. Both figures of the LEF
 are larger than the check's, so a chip's antenna check that reads the LEF is the stricter there. We did not
 trace the cause in the view writer, and the failures stay open. The derivative's bad cases ran in a
-``make views-readback-bad`` of their own, since the failure stopped the first make.
+``make views-readback-bad`` of their own, since the failure stopped the first make. The LEF without
+``s_axis_tvalid`` failed the LEF and GDS checks as it must. The LEF with a changed gate area failed the
+antenna check and named ``s_axis_tvalid ANTENNAGATEAREA Metal5 LEF 0.999 layout 0.1807``, but after the two
+differences above, so the target's pattern, which expects that difference first, stopped the make there.
+The SPEF with the wrong capacitance unit was then run by hand with the target's commands and failed with
+``not this corner's scale``, as it must.
