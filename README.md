@@ -130,6 +130,8 @@ typical corner is 1.20 V, 25 C.
   overlapping Metal5 segments, and gives `ring_clk` a cumulative area ratio of 1.802 on Metal4 against
   1.631, 1.105 times it, outside the band of 0.99 to 1.1. Both err towards more area, so a chip's antenna
   check that uses the LEF is the stricter for them. The cause in the view writer was not traced (R18).
+  Until it is, the derivative's `make views-readback-bad` stops at its antenna case, whose pattern expects
+  the planted difference first.
 - The kit's extra DRC rule sets were not run on the release 1.3 layouts. They are due on the layouts of the
   metal change (release 1.3.1), and they check the SRAMs as black boxes without the density rules.
 - Mutants 11 and 30 of `windward` and 10 and 31 of `windward_x8` survive the bench, and sign-off's prover
