@@ -1,6 +1,6 @@
 # TRIAL METAL CHANGE
 # Before the base layers are frozen, a trial change on a copy of the final database moves every metal-revision bit
-# from its tie-low to its tie-high cell. The trial netlist must read REVISION as 0x000001FF in the ring test and prove
+# from its tie-low to its tie-high cell. The trial netlist must read REVISION as 0x000002FF in the ring test and prove
 # equal to the RTL synthesized with metal revision 0xFF, in two proofs as make equiv does: that synthesis against the
 # RTL, then the trial netlist against that synthesis. The trial takes the final stage as it stands and never rebuilds
 # it, so make flow comes first. This file is included after flow/flow.mk, whose metal stage it instantiates.

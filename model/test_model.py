@@ -320,13 +320,13 @@ def test_parameter_switch_applies_at_its_line():
 # REGISTERS
 
 def test_revision_of_this_release():
-    assert model.WindwardModel(lanes=4).revision() == 0x0000_0100
-    assert model.WindwardModel(lanes=8).revision() == 0x0000_0100
+    assert model.WindwardModel(lanes=4).revision() == 0x0000_0200
+    assert model.WindwardModel(lanes=8).revision() == 0x0000_0200
 
 
 def test_revision_fields():
-    assert model.WindwardModel(lanes=4, metal_revision=0xFF).revision() == 0x0000_01FF
-    assert model.WindwardModel(lanes=4, metal_revision=1).revision() == 0x0000_0101
+    assert model.WindwardModel(lanes=4, metal_revision=0xFF).revision() == 0x0000_02FF
+    assert model.WindwardModel(lanes=4, metal_revision=1).revision() == 0x0000_0201
     assert model.WindwardModel(lanes=8, base_revision=2, metal_revision=0x5A).revision() == 0x0000_025A
     for fields in ({"base_revision": 0x100}, {"metal_revision": 0x100}, {"metal_revision": -1}):
         with pytest.raises(ValueError):
@@ -337,7 +337,7 @@ def test_cases_carry_the_revision():
     case = gen_vectors.ring_case()
     lines, status, _ = gen_vectors.run_case(case)
     meta = gen_vectors.case_files(case, lines, status)["meta.hex"]
-    assert meta[8] == "00000100"
+    assert meta[8] == "00000200"
 
 
 # EIGHT-LANE COPIES OF THE CASES

@@ -72,7 +72,7 @@ module register_file #(
   localparam logic [3:0] REG_REVISION = 4'd14;
 
   localparam logic [31:0] IDENTIFIER = 32'h5752_4400 + LANES;
-  localparam logic [7:0] BASE_REVISION = 8'd1;
+  localparam logic [7:0] BASE_REVISION = 8'd2;
 
   localparam logic [1:0] STATE_IDLE = 2'd0;
   localparam logic [1:0] STATE_ARM = 2'd1;
