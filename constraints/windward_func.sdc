@@ -54,8 +54,8 @@ set_output_delay {*}$ring_outside -min 0.0 [get_ports {scan_out[15]}]
 set_output_delay {*}$ring_outside -max $ring_test_budget [get_ports {scan_out[15]}]
 
 # RESETS
-# Both resets assert asynchronously and reach only the clear pins of two-stage reset synchronizers while test_mode is
-# low. One core period bounds the spread of assertion over those flops.
+# While test_mode is low, rst_n reaches only the data pin of the first stage of the core's reset synchronizer, and
+# ring_rst_n only the clear pins of the ring's. One core period bounds the delay from each pin to those flops.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n ring_rst_n}]
 # Release is timed at the synchronizer outputs, so the raw resets have no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

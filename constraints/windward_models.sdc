@@ -6,12 +6,11 @@
 # notes give what the chip must meet at these pins.
 
 if {$model_mode eq "func"} {
-    # Both resets reach only the clear pins of reset synchronizers, under the assertion bound alone.
+    # Both resets reach only the first stages of reset synchronizers, under the pin bound alone.
     set_false_path -from [get_ports {rst_n ring_rst_n}]
 } elseif {$model_mode eq "shift"} {
-    # Through the test_mode bypass each reset also reaches the first stage of the other clock's synchronizer, under
-    # the bound between the clocks. Its paths on its own clock keep their arcs.
-    set_false_path -from [get_ports rst_n] -to [get_clocks ring_clk]
+    # Through the test_mode bypass the ring reset also reaches the first stage of the register file's synchronizer on
+    # clk, under the bound between the clocks. Its paths on its own clock keep their arcs.
     set_false_path -from [get_ports ring_rst_n] -to [get_clocks clk]
 } else {
     error "windward_models.sdc: no model mode $model_mode"
