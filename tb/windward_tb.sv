@@ -260,22 +260,15 @@ module windward_tb;
   end
 
   int edges_since_release = 0;
-  int edges_since_assertion = 0;
 
-  // No port accepts a transfer while the logic behind it is in reset, which runs from the second clk edge after
-  // rst_n falls to the second after it rises.
+  // No port accepts a transfer while the logic behind it is in reset, which lasts two clk edges past the release.
   always @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       edges_since_release <= 0;
-      if (edges_since_assertion < 1000)
-        edges_since_assertion <= edges_since_assertion + 1;
-    end else begin
-      edges_since_assertion <= 0;
-      if (edges_since_release < 1000)
-        edges_since_release <= edges_since_release + 1;
-    end
+    else if (edges_since_release < 1000)
+      edges_since_release <= edges_since_release + 1;
     if (reset_checks) begin
-      if ((!rst_n && edges_since_assertion >= 2) || (rst_n && edges_since_release < 2)) begin
+      if (!rst_n || edges_since_release < 2) begin
         if (s_axis_tready !== 1'b0)
           fail("s_axis_tready is not low while the core is in reset");
         if (plane_valid !== 1'b0)
@@ -283,7 +276,7 @@ module windward_tb;
       end
       if ($isunknown(s_axis_tready))
         fail("s_axis_tready is unknown");
-      if (plane_valid === 1'b1 && source.accepted == 0 && (rst_n || edges_since_assertion >= 2))
+      if (plane_valid === 1'b1 && source.accepted == 0)
         fail("plane_valid rose after reset before any record of a panel was accepted");
     end
   end
@@ -705,9 +698,10 @@ module windward_tb;
       end
     join
     ring.receive(request, response);
-    if (response[7:6] != KIND_RESPONSE)
-      fail("a write in the first ring_clk cycle after the core reset was not answered normally");
-    read_expect(ADDRESS_PANEL_LINES, 32'd77, "a write served after the core reset");
+    if (response[7:6] != KIND_ERROR)
+      fail("a write in the first ring_clk cycle after the core reset was answered without error");
+    ring.wait_cycles(4);
+    read_expect(ADDRESS_PANEL_LINES, RESET_PANEL_LINES, "core reset, and no write from a refused request");
     wait (source.accepted > 0);
     if (source.first_accept_cycle < release_edge + 3)
       fail($sformatf("the beat offered as rst_n rose was accepted %0d edges later", source.first_accept_cycle - release_edge));
