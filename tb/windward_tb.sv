@@ -698,10 +698,11 @@ module windward_tb;
       end
     join
     ring.receive(request, response);
-    if (response[7:6] != KIND_ERROR)
-      fail("a write in the first ring_clk cycle after the core reset was answered without error");
-    ring.wait_cycles(4);
-    read_expect(ADDRESS_PANEL_LINES, RESET_PANEL_LINES, "core reset, and no write from a refused request");
+    if (response[7:6] != KIND_RESPONSE)
+      fail("a write ending in the first ring_clk cycle after rst_n rose got an error response");
+    if (response[47:16] != 32'd77)
+      fail($sformatf("the response to a write of 77 ending just after the core reset carries 0x%08h", response[47:16]));
+    read_expect(ADDRESS_PANEL_LINES, 32'd77, "written in the first ring_clk cycle after rst_n rose");
     wait (source.accepted > 0);
     if (source.first_accept_cycle < release_edge + 3)
       fail($sformatf("the beat offered as rst_n rose was accepted %0d edges later", source.first_accept_cycle - release_edge));
