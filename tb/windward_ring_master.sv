@@ -37,6 +37,7 @@ module windward_ring_master (
   int unsigned last_byte_cycle = 0;         // edge at which the last driven byte was sampled
   int gap_percent = 0;
   bit check_outputs = 1'b0;
+  string situation = "";                    // named in every failure while set
   logic [31:0] random_state = 32'h2545_f491;
   logic [7:0] out_data [$];
   int unsigned out_cycle [$];
@@ -63,7 +64,10 @@ module windward_ring_master (
   end
 
   task automatic fail(input string message);
-    $display("BENCH FAIL: %s (ring, %0.1f ns)", message, $realtime);
+    if (situation != "")
+      $display("BENCH FAIL: %s, %s (ring, %0.1f ns)", message, situation, $realtime);
+    else
+      $display("BENCH FAIL: %s (ring, %0.1f ns)", message, $realtime);
     $fatal(1);
   endtask
 

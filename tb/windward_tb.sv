@@ -48,6 +48,10 @@ module windward_tb;
   localparam int REPLAY_LINES = 48;         // lines that the backpressure and ring reset runs want at least
   localparam int ROTATION_CYCLES = 4;       // line budget: bank rotation and line handshake
   localparam int WALK_CYCLES = 8;           // line budget: list walk ahead of the sweep
+  localparam int SWEEP_RING_CYCLES = 6;     // core reset delays after a cut grid write, up to this many cycles
+  localparam logic [31:0] SWEEP_WORD_ADDRESS = 32'h40;
+  localparam logic [31:0] SWEEP_OLD_DATA = 32'h1111_1111;
+  localparam logic [31:0] SWEEP_NEW_DATA = 32'hABCD_0010;
 
   // Resets change this long after a clk edge, as the ring inputs do after a ring_clk edge.
   localparam real DRIVE_DELAY_NS = 1.0;
@@ -723,6 +727,134 @@ module windward_tb;
     rst_n = 1'b1;
     ring.wait_cycles(6);
     check_reset_values("after a core reset");
+
+    grid_write_sweep();
+  endtask
+
+  // GRID WRITE AGAINST A CORE RESET
+  task automatic sweep_write(input logic [7:0] address, input logic [31:0] data, input string point);
+    logic [1:0] kind;
+    logic [31:0] reply;
+    ring.access(KIND_WRITE, address, data, kind, reply);
+    if (kind !== KIND_RESPONSE)
+      fail($sformatf("the write of 0x%08h to %s got an error response, %s", data, ring.register_name(address), point));
+    if (reply !== data)
+      fail($sformatf("the response to the write of 0x%08h to %s carries 0x%08h, %s", data,
+                     ring.register_name(address), reply, point));
+  endtask
+
+  // Returns 1 when the cut write was answered with an error response. The grid memory keeps its contents through
+  // a core reset, so the word read afterwards tells whether the write was performed.
+  task automatic grid_write_against_reset(input real delay_ns, input string point, output bit refused);
+    logic [47:0] request;
+    logic [47:0] response;
+    logic [1:0] kind;
+    logic [31:0] value;
+    int unsigned first_cycle;
+    int unsigned reset_cycle;
+    sweep_write(ADDRESS_GRID_ADDR, SWEEP_WORD_ADDRESS, point);
+    sweep_write(ADDRESS_GRID_DATA, SWEEP_OLD_DATA, point);
+    sweep_write(ADDRESS_GRID_ADDR, SWEEP_WORD_ADDRESS, point);
+    if (plane_ready !== 1'b1 || traffic_due || s_axis_tvalid)
+      fail($sformatf("stream traffic or a plane stall during the grid write sweep, %s", point));
+
+    // Cut write, its bytes on consecutive edges
+    ring.quiet("before a grid write cut by a core reset");
+    request = {SWEEP_NEW_DATA, ADDRESS_GRID_DATA, KIND_WRITE, 6'd0};
+    ring.send(request, 0, 1);
+    first_cycle = ring.last_byte_cycle;
+    ring.send(request, 1, 4);
+    fork
+      begin
+        ring.send(request, 5, 1);
+        ring.receive(request, response);
+      end
+      begin
+        @(posedge ring_clk);
+        reset_cycle = ring.cycle;
+        #(delay_ns);
+        rst_n = 1'b0;
+        repeat (20) @(posedge clk);
+        #(DRIVE_DELAY_NS);
+        rst_n = 1'b1;
+        repeat (4) @(posedge ring_clk);
+      end
+    join
+    if (reset_cycle != ring.last_byte_cycle || ring.last_byte_cycle != first_cycle + 5)
+      fail($sformatf("the cut write's bytes were not on six consecutive edges ending at the one rst_n is timed from, %s",
+                     point));
+
+    sweep_write(ADDRESS_GRID_ADDR, SWEEP_WORD_ADDRESS, point);
+    ring.access(KIND_READ, ADDRESS_GRID_DATA, next_random(), kind, value);
+    if (kind !== KIND_RESPONSE)
+      fail($sformatf("the read of GRID_DATA after a cut grid write got an error response, %s", point));
+    refused = response[7:6] === KIND_ERROR;
+    if (value !== SWEEP_OLD_DATA && value !== SWEEP_NEW_DATA)
+      fail($sformatf("grid word 0x%02h reads 0x%08h after a cut write of 0x%08h over 0x%08h, %s", SWEEP_WORD_ADDRESS,
+                     value, SWEEP_NEW_DATA, SWEEP_OLD_DATA, point));
+    if (refused && value === SWEEP_NEW_DATA)
+      fail($sformatf("a grid write was answered with an error response and was performed, %s", point));
+    if (!refused && value === SWEEP_OLD_DATA)
+      fail($sformatf("a grid write was answered normally and the word is unchanged, %s", point));
+    if (!refused && response[47:16] !== SWEEP_NEW_DATA)
+      fail($sformatf("the response to a cut grid write carries 0x%08h, %s", response[47:16], point));
+  endtask
+
+  // rst_n falls D after the edge that takes the last byte of a grid write, D from 0 to 6 ring_clk cycles in
+  // eighths, each point from a fresh word. Early resets must drop the write and late ones find it done.
+  task automatic grid_write_sweep();
+    real ring_period_ns;
+    real start_ns;
+    real delay_ns;
+    int saved_ready_mode;
+    int saved_gap_percent;
+    int refused_count;
+    int served_count;
+    real last_refused_ns;
+    real first_served_ns;
+    string point;
+    bit refused;
+
+    // Quiet stream, plane_ready high, bytes without gaps
+    traffic_due = 1'b0;
+    source.stop();
+    saved_ready_mode = loader.ready_mode;
+    saved_gap_percent = ring.gap_percent;
+    loader.ready_mode = READY_ALWAYS;
+    ring.gap_percent = 0;
+    @(posedge ring_clk);
+    start_ns = $realtime;
+    @(posedge ring_clk);
+    ring_period_ns = $realtime - start_ns;
+
+    refused_count = 0;
+    served_count = 0;
+    last_refused_ns = -1.0;
+    first_served_ns = -1.0;
+    for (int step = 0; step <= 8 * SWEEP_RING_CYCLES; step++) begin
+      delay_ns = step * ring_period_ns / 8.0;
+      point = $sformatf("D = %0.1f ns (%0d/8 ring_clk cycle)", delay_ns, step);
+      ring.situation = point;
+      grid_write_against_reset(delay_ns, point, refused);
+      if (refused) begin
+        refused_count++;
+        last_refused_ns = delay_ns;
+      end else begin
+        served_count++;
+        if (first_served_ns < 0.0)
+          first_served_ns = delay_ns;
+      end
+    end
+    ring.situation = "";
+    $display("grid write cut by a core reset at D = 0 to %0.1f ns in %0d points: %0d error responses (last at %s), %0d normal responses (first at %s)",
+             SWEEP_RING_CYCLES * ring_period_ns, 8 * SWEEP_RING_CYCLES + 1, refused_count,
+             refused_count > 0 ? $sformatf("%0.1f ns", last_refused_ns) : "none", served_count,
+             served_count > 0 ? $sformatf("%0.1f ns", first_served_ns) : "none");
+    if (refused_count == 0 || served_count == 0)
+      fail("the grid write sweep did not see both an early reset that drops the write and a late one that finds it done");
+
+    loader.ready_mode = saved_ready_mode;
+    ring.gap_percent = saved_gap_percent;
   endtask
 
   // RING RESET
