@@ -27,6 +27,8 @@ module windward_stream_source (
   int gap_longest = 1;
   int idle_left = 0;
   logic [31:0] random_state = 32'h9e37_79b9;
+  logic reset_meta = 1'b0;                  // rst_n through the core's two clk flops
+  logic core_reset_n = 1'b0;
 
   initial begin
     s_axis_tvalid = 1'b0;
@@ -98,9 +100,11 @@ module windward_stream_source (
   // DRIVER
   always @(posedge clk) begin
     cycle <= cycle + 1;
+    reset_meta <= rst_n;
+    core_reset_n <= reset_meta;
     if (s_axis_tvalid && s_axis_tready) begin
-      if (!rst_n)
-        fail("a stream beat was accepted while rst_n was low");
+      if (!core_reset_n)
+        fail("a stream beat was accepted while the core was in reset");
       if (accepted == 0)
         first_accept_cycle = cycle;
       accepted++;

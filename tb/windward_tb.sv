@@ -263,16 +263,19 @@ module windward_tb;
     end
   end
 
-  int edges_since_release = 0;
+  // The core takes rst_n through two clk flops at both edges, so it enters and leaves reset on the second clk
+  // edge after rst_n changes. Before it enters, a port may still accept transfers.
+  logic reset_meta = 1'b0;
+  logic core_reset_n = 1'b0;                // the core's reset as it stands after each clk edge
+  bit core_entering_reset;
 
-  // No port accepts a transfer while the logic behind it is in reset, which lasts two clk edges past the release.
+  // No port accepts a transfer while the logic behind it is in reset
   always @(posedge clk) begin
-    if (!rst_n)
-      edges_since_release <= 0;
-    else if (edges_since_release < 1000)
-      edges_since_release <= edges_since_release + 1;
+    reset_meta <= rst_n;
+    core_reset_n <= reset_meta;
+    core_entering_reset = core_reset_n && !(reset_meta && rst_n);
     if (reset_checks) begin
-      if (!rst_n || edges_since_release < 2) begin
+      if (!core_reset_n) begin
         if (s_axis_tready !== 1'b0)
           fail("s_axis_tready is not low while the core is in reset");
         if (plane_valid !== 1'b0)
@@ -280,7 +283,7 @@ module windward_tb;
       end
       if ($isunknown(s_axis_tready))
         fail("s_axis_tready is unknown");
-      if (plane_valid === 1'b1 && source.accepted == 0)
+      if (plane_valid === 1'b1 && source.accepted == 0 && !core_entering_reset)
         fail("plane_valid rose after reset before any record of a panel was accepted");
     end
   end
