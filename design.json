@@ -4,6 +4,7 @@
     "rtl/windward_clock_gate.sv",
     "rtl/windward_sync.sv",
     "rtl/windward_reset_sync.sv",
+        "rtl/windward_reset_align.sv",
     "rtl/windward_sram_256x64.sv",
     "rtl/windward_sram_256x32.sv",
     "rtl/windward_stall.sv",

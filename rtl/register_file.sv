@@ -44,6 +44,7 @@ module register_file #(
   output logic [31:0] grid_request_data,
   input  logic        grid_done,
   input  logic [31:0] grid_done_data,
+  input  logic        grid_written,         // the grid macro takes a ring write in this edge
 
   // Sticky flags
   input  logic        flag_bad_record,
@@ -77,52 +78,20 @@ module register_file #(
   localparam logic [1:0] STATE_ARM = 2'd1;
   localparam logic [1:0] STATE_GRID = 2'd2;
 
-  // RING RESET SEEN FROM THE CORE
-  logic ring_up;
+  // RING LINK
+  // The toggles and the held response belong to the link. The ring reset clears them through ring_up_q, and the
+  // core reset leaves them alone, so an acknowledge that has moved is never taken back. The request passes three
+  // stages, one more than the ring reset, so a toggle cleared by a ring reset is never taken as a request.
+  logic ring_up_meta_q;
+  logic ring_up_q;
+  logic [1:0] request_sync_q;
+  logic       request_q;
 
-  windward_sync u_ring_up_sync (
-    .clk      (clk),
-    .reset_n  (reset_n),
-    .data_in  (ring_reset_n),
-    .data_out (ring_up)
-  );
-
-  // REQUEST SYNCHRONIZER
-  // One stage more than the ring reset's path, so a toggle cleared by a ring reset is never taken as a request.
-  logic request_meta;
-  logic request_q;
-
-  windward_sync u_request_sync (
-    .clk      (clk),
-    .reset_n  (reset_n),
-    .data_in  (request_toggle),
-    .data_out (request_meta)
-  );
-
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      request_q <= 1'b0;
-    end else begin
-      request_q <= request_meta;
-    end
+  always_ff @(posedge clk) begin
+    ring_up_meta_q <= ring_reset_n;
+    ring_up_q <= ring_up_meta_q;
+    request_sync_q <= {request_sync_q[0], request_toggle};
   end
-
-  // DETECTOR HOLD-OFF
-  // The ring side needs up to four ring_clk cycles to see a core reset and clear its toggle, which can be long after
-  // a short core reset has ended. The detector waits 64 clk cycles (ten ring_clk cycles) after a core reset, so it
-  // never takes a toggle from before it. A ring reset needs no wait, since it lasts a ring_clk cycle at least.
-  logic [5:0] holdoff_q;
-  logic       link_ready;
-
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      holdoff_q <= 6'd0;
-    end else if (!link_ready) begin
-      holdoff_q <= holdoff_q + 6'd1;
-    end
-  end
-
-  assign link_ready = &holdoff_q;
 
   // DECODE
   logic [1:0] state_q;
@@ -132,7 +101,7 @@ module register_file #(
   logic [3:0] register_index;
   logic       parameters_locked;
 
-  assign new_request = (state_q == STATE_IDLE) & link_ready & ring_up & (request_q != request_seen_q);
+  assign new_request = reset_n & ring_up_q & (state_q == STATE_IDLE) & (request_q != request_seen_q);
   assign register_index = request_address[5:2];
   assign address_valid = (request_address[7:6] == 2'd0) & (request_address[1:0] == 2'd0) &
                          (register_index <= REG_REVISION);
@@ -255,38 +224,53 @@ module register_file #(
   logic acknowledge_toggle_q;
   logic finish_arm;
   logic finish_grid;
+  logic grid_write_done;
+  logic drop_request;
 
   assign finish_arm = (state_q == STATE_ARM) & arm_response;
   assign finish_grid = (state_q == STATE_GRID) & grid_done;
+  assign grid_write_done = (state_q == STATE_GRID) & grid_write_q & grid_written;
+  assign drop_request = ~reset_n & (request_q != acknowledge_toggle_q);
 
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
       state_q <= STATE_IDLE;
-      request_seen_q <= 1'b0;
-      acknowledge_toggle_q <= 1'b0;
       arm_request_q <= 1'b0;
       grid_write_q <= 1'b0;
     end else begin
       arm_request_q <= start_arm;
-      if (new_request) begin
-        request_seen_q <= request_q;
-        if (start_arm) begin
-          state_q <= STATE_ARM;
-        end else if (start_grid) begin
-          state_q <= STATE_GRID;
-          grid_write_q <= request_write;
-        end else begin
-          acknowledge_toggle_q <= request_q;
-        end
+      if (new_request & start_arm) begin
+        state_q <= STATE_ARM;
+      end else if (new_request & start_grid) begin
+        state_q <= STATE_GRID;
+        grid_write_q <= request_write;
       end else if (finish_arm | finish_grid) begin
         state_q <= STATE_IDLE;
-        acknowledge_toggle_q <= request_seen_q;
       end
+    end
+  end
 
-      // Toggle state restarts from zero while the ring is in reset
-      if (!ring_up) begin
-        request_seen_q <= 1'b0;
-        acknowledge_toggle_q <= 1'b0;
+  // ANSWER
+  // The acknowledge moves in the edge that performs the access: at once for a register, with the sequencer's
+  // answer for ARM, with the macro write or the captured word for GRID_DATA. While the core is in reset an access
+  // not yet answered is dropped with an error.
+  always_ff @(posedge clk) begin
+    if (!ring_up_q) begin
+      request_q <= 1'b0;
+      request_seen_q <= 1'b0;
+      acknowledge_toggle_q <= 1'b0;
+    end else begin
+      request_q <= request_sync_q[1];
+      if (drop_request) begin
+        request_seen_q <= request_q;
+        acknowledge_toggle_q <= request_q;
+      end else if (new_request) begin
+        request_seen_q <= request_q;
+        if (~start_arm & ~start_grid) begin
+          acknowledge_toggle_q <= request_q;
+        end
+      end else if (finish_arm | finish_grid | grid_write_done) begin
+        acknowledge_toggle_q <= request_seen_q;
       end
     end
   end
@@ -297,12 +281,16 @@ module register_file #(
   logic [31:0] held_data_q;
 
   always_ff @(posedge clk) begin
-    if (new_request & ~start_arm & ~start_grid) begin
+    if (drop_request) begin
+      held_error_q <= 1'b1;
+    end else if (new_request & ~start_arm & ~start_grid) begin
       held_error_q <= ~address_valid | write_refused;
       held_data_q <= read_value;
     end else if (finish_arm) begin
       held_error_q <= arm_error;
-    end else if (finish_grid) begin
+    end else if (grid_write_done) begin
+      held_error_q <= 1'b0;
+    end else if (finish_grid & ~grid_write_q) begin
       held_error_q <= 1'b0;
       held_data_q <= grid_done_data;
     end

@@ -2,7 +2,6 @@
 module ring_node (
   input  logic        ring_clk,
   input  logic        ring_reset_n,
-  input  logic        core_reset_n,         // rst_n released by a ring_clk synchronizer
   input  logic        ring_in_valid,
   input  logic [7:0]  ring_in_data,
   output logic        ring_out_valid,
@@ -40,20 +39,9 @@ module ring_node (
   logic [7:0]  held_address_q;
   logic [31:0] held_data_q;
 
-  // CORE RESET SEEN FROM THE RING
-  // core_reset_n comes from a ring_clk reset synchronizer on rst_n, so even a short core reset holds it low for a
-  // full ring_clk cycle. Two more stages synchronize its assertion as well.
-  logic core_up;
-
-  windward_sync u_core_up_sync (
-    .clk      (ring_clk),
-    .reset_n  (ring_reset_n),
-    .data_in  (core_reset_n),
-    .data_out (core_up)
-  );
-
   // ACKNOWLEDGE SYNCHRONIZER
-  // One stage more than the core reset's path, so a core reset that clears the acknowledge is seen first.
+  // A third stage gives the response, which the core holds from the edge that moves the acknowledge, a further
+  // ring_clk cycle to settle.
   logic acknowledge_meta;
   logic acknowledge_q;
 
@@ -116,7 +104,7 @@ module ring_node (
         3'd5: held_data_q[31:24] <= ring_in_data;
         default: ;
       endcase
-    end else if ((phase_q == PHASE_WAIT) & core_up & acknowledged & ~response_error & ~held_write_q) begin
+    end else if ((phase_q == PHASE_WAIT) & acknowledged & ~response_error & ~held_write_q) begin
       held_data_q <= response_data;
     end
   end
@@ -137,19 +125,12 @@ module ring_node (
         end
         // The toggle moves a cycle after the last byte, so a ring reset in that cycle drops the request unseen
         PHASE_ISSUE: begin
-          if (core_up) begin
-            phase_q <= PHASE_WAIT;
-            request_toggle_q <= ~request_toggle_q;
-          end else begin
-            phase_q <= PHASE_SEND;
-            send_error_q <= 1'b1;
-          end
+          phase_q <= PHASE_WAIT;
+          request_toggle_q <= ~request_toggle_q;
         end
+        // The core alone tells whether the access was performed, also across a core reset
         PHASE_WAIT: begin
-          if (!core_up) begin
-            phase_q <= PHASE_SEND;
-            send_error_q <= 1'b1;
-          end else if (acknowledged) begin
+          if (acknowledged) begin
             phase_q <= PHASE_SEND;
             send_error_q <= response_error;
           end
@@ -162,11 +143,6 @@ module ring_node (
           end
         end
       endcase
-
-      // Toggle state restarts from zero while the core is down
-      if (!core_up) begin
-        request_toggle_q <= 1'b0;
-      end
     end
   end
 

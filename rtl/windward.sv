@@ -43,13 +43,12 @@ module windward #(
 );
 
   // RESETS
-  logic reset_n;                            // core reset, clk
   /* verilator lint_off SYNCASYNCNET */
+  logic reset_n;                            // core reset, clk, and sampled by the ring link
   logic ring_reset_n;                       // ring reset, ring_clk, and sampled by the register file
   /* verilator lint_on SYNCASYNCNET */
-  logic core_reset_ring_n;                  // core reset as seen by the ring node, ring_clk
 
-  windward_reset_sync u_reset_sync (
+  windward_reset_align u_reset_sync (
     .clk         (clk),
     .raw_reset_n (rst_n),
     .test_mode   (test_mode),
@@ -61,13 +60,6 @@ module windward #(
     .raw_reset_n (ring_rst_n),
     .test_mode   (test_mode),
     .reset_n     (ring_reset_n)
-  );
-
-  windward_reset_sync u_core_reset_ring_sync (
-    .clk         (ring_clk),
-    .raw_reset_n (rst_n),
-    .test_mode   (test_mode),
-    .reset_n     (core_reset_ring_n)
   );
 
   // SCAN
@@ -112,7 +104,6 @@ module windward #(
   ring_node u_ring (
     .ring_clk           (ring_clk),
     .ring_reset_n       (ring_reset_n),
-    .core_reset_n       (core_reset_ring_n),
     .ring_in_valid      (ring_in_valid),
     .ring_in_data       (ring_in_data),
     .ring_out_valid     (ring_out_valid),
@@ -148,6 +139,7 @@ module windward #(
   logic [31:0] grid_request_data;
   logic        grid_done;
   logic [31:0] grid_done_data;
+  logic        grid_written;
   logic        flag_bad_record;
   logic        flag_order;
   logic        flag_list_full;
@@ -190,6 +182,7 @@ module windward #(
     .grid_request_data    (grid_request_data),
     .grid_done            (grid_done),
     .grid_done_data       (grid_done_data),
+    .grid_written         (grid_written),
     .flag_bad_record      (flag_bad_record),
     .flag_order           (flag_order),
     .flag_list_full       (flag_list_full),
@@ -646,6 +639,9 @@ module windward #(
   );
 
   // GRID MEMORY
+  // The register file answers a ring write in the edge that writes the macro
+  assign grid_written = grid_access & grid_enable & grid_write;
+
   windward_sram_256x32 u_grid_mem (
     .clk        (clk),
     .scan_en    (scan_en),

@@ -46,9 +46,15 @@ reason = "bits 63:60 of both record beats are ignored by the record format, so n
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "ring_rst_n"]
+from = ["ring_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset pins, which reach only the clear pins of two-stage reset synchronizers"
+reason = "asynchronous ring reset pin, which reaches only the clear pins of the ring's two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous core reset pin, taken by a two-stage synchronizer without clear, so that the core enters and leaves reset on a clk edge"
 
 [[crossing]]
 scheme = "other"
@@ -65,12 +71,13 @@ reason = "ring request address and data, and the core's response, have no reset 
 scheme = "synchroniser"
 from = ["u_ring.request_toggle_q", "u_regs.acknowledge_toggle_q"]
 stages = 3
-reason = "handshake toggles, each one stage longer than the other side's reset state so that a toggle cleared by that reset is never taken as new"
+gated_by = ["u_regs.ring_up_q"]
+reason = "handshake toggles of three stages; the request's is one stage longer than the ring reset's synchronizer into clk, ring_up_q, which clears the link, so that a toggle cleared by a ring reset is never taken as new"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["*reset*.sync_q"]
-reason = "each side's synchronized reset, which the other side takes through a two-stage synchronizer of its own clock"
+reason = "the ring side's synchronized reset, which the register file takes through a two-stage synchronizer on clk"
 
 # POWER
 
