@@ -3,6 +3,7 @@ from fractions import Fraction
 
 import pytest
 
+import area_error
 import gen_vectors
 import line_time
 import windward_model as model
@@ -38,7 +39,7 @@ def clamped_integral(x_top, x_bottom, y_top, y_bottom, low, high):
         x = x_top + (x_bottom - x_top) * (y - y_top) / (y_bottom - y_top)
         return min(max(x, low), high) - low
 
-    return sum(((clamped(a) + clamped(b)) * (b - a) / 2 for a, b in zip(cuts, cuts[1:])), Fraction(0))
+    return sum(((clamped(a) + clamped(b)) * Fraction(b - a) / 2 for a, b in zip(cuts, cuts[1:])), Fraction(0))
 
 
 def exact_area(record, line, pixel):
@@ -112,6 +113,49 @@ def test_area_error_within_bound():
     print(f"worst area error {float(worst):.3f} square sub-pixels over {checked} pixels")
     assert checked > 10000
     assert worst <= AREA_ERROR_BOUND
+
+
+def output_pixel(words, pixel):
+    word = pixel // 64
+    return sum((words[32 * plane + word] >> pixel % 64 & 1) << plane for plane in range(model.PLANES))
+
+
+@pytest.mark.parametrize("lanes", [4, 8])
+def test_listed_miss_slanted_record_two_levels_below_exact_rounding(lanes):
+    # Exact rounding gives 175 here, two levels above the block.
+    record = make_record(506, 633, 1594, 1686, 252, 1759)
+    result = model.WindwardModel(lanes=lanes, panel_lines=64).run(record.beats(last=True))
+    assert result.status == 0
+    assert result.panels[0].coverage.areas[8][26] == 2784
+    assert output_pixel(result.lines[8], 26) == 173
+
+    exact = exact_area(record, 8, 26)
+    assert exact == Fraction(356352, 127)
+    assert area_error.exact_gray(exact) == 175
+
+
+def test_gray_error_within_stated_bound():
+    assert area_error.gray_error_bound(1) == 5
+    rng = random.Random(31)
+    covered = 0
+    differing = 0
+    for _ in range(2):
+        records, _ = area_error.random_panel(rng, 96)
+        coverage = model.cover_panel(records, 96, 8)
+        for line in range(96):
+            truths = area_error.exact_line(records, line, 8)
+            rendered = {pixel for pixel, area in enumerate(coverage.areas[line]) if area}
+            assert rendered <= set(truths)
+            for pixel, truth in truths.items():
+                if truth.area == 0 and coverage.areas[line][pixel] == 0:
+                    continue
+                covered += 1
+                error = abs(coverage.gray[line][pixel] - area_error.exact_gray(truth.area))
+                assert error <= area_error.gray_error_bound(truth.records), (line, pixel)
+                differing += error > 0
+    print(f"{differing} of {covered} covered pixels differ from the exactly rounded area")
+    assert covered > 10000
+    assert differing > 0
 
 
 # SWEEP LIMITS
