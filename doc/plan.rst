@@ -2,9 +2,10 @@ Windward-RDP specification
 ==========================
 
 Windward-RDP is the exposure datapath of a direct-imaging lithography controller. It takes trapezoid
-records from the fracturing DMA, renders them into 8-bit gray pixels with exact area coverage, warps
-each line by a per-panel displacement grid, scales it by a per-panel dose gain, and sends it to the
-mirror-array loader as eight binary-weighted bitplanes. The block is one flat hard macro,
+records from the fracturing DMA, renders them into 8-bit gray pixels by area coverage, warps each line
+by a per-panel displacement grid, scales it by a per-panel dose gain, and sends it to the mirror-array
+loader as eight binary-weighted bitplanes. A gray value is within 5 levels of the exactly rounded area
+where one record reaches the pixel (see "Coverage arithmetic"). The block is one flat hard macro,
 ``windward``, in IHP SG13G2, clocked at 155 MHz. Ports, registers, the record format and the ring
 protocol are in :doc:`interface`.
 
@@ -154,8 +155,8 @@ kept in two ordered sets, which fixes the result when the input limits are broke
   bucket set with ``g1`` beyond that group, in that order. The first 8 are kept, later ones are dropped
   with ``SLICE_OVERFLOW``.
 
-Nine narrow records at a 7-pixel pitch in one bucket therefore render exactly: each group sees at most
-two of them, whatever their order in the list.
+Nine narrow records at a 7-pixel pitch in one bucket therefore render as each would alone: each group
+sees at most two of them, whatever their order in the list.
 
 Coverage arithmetic
 -------------------
@@ -184,12 +185,51 @@ for the last case, fed from four operand buses shared by the lanes. A group whos
 by more than two edges, or with more than four crossing edges in all, takes two more cycles for each further
 pass. A vertical edge inside a pixel counts as a crossing. This changes timing only.
 
-Error bound. Against the true rational area of the trapezoid in the pixel, each crossing edge adds at
-most 17/32 sub-pixel of position error over the slice height (at most 34), at most 2 from the rounding of
-``R``, at most 2 from the 12-bit mantissa and at most 1 from the final rounding, so ``|A - A_true| <= 78``
-square sub-pixels for a pixel crossed by two edges of one record, which is 4.9 gray levels before the
-gray rounding. The model's test compares every pixel of random records with exact rational arithmetic and
-holds them to this bound.
+Error bound. The edge ends are rounded to whole sub-pixels and ``R`` to 16 fraction bits and then to a
+12-bit mantissa, so the gray value is not the exact trapezoid area rounded half up that requirement 1
+("Function") asks for. This is a miss against that requirement, and we keep the arithmetic. The RTL is
+bit-exact against the model, which implements it.
+
+Against the true rational area of one record in a pixel, each edge of its slice adds at most 17/32
+sub-pixel of position error over the slice height (at most 34 square sub-pixels), at most 2 from the
+rounding of ``R``, at most 2 from the 12-bit mantissa and at most 1 from the final rounding. One record is
+therefore off by at most 78 square sub-pixels in any pixel. Where a slice is dropped or a pixel lies
+outside its groups, the true area left out is at most 68, within the same bound. Records of a panel share
+no area, so the true total of a pixel lies in 0 to 4096 and the clip cannot add error. A record reaches a
+pixel where its true area there is above zero or the pixel is in one of its slice's groups. For a pixel
+reached by ``n`` records:
+
+- ``|A - A_true| <= 78n`` square sub-pixels, which is 4.86n gray levels before rounding;
+- the gray value is within ``floor(78n * 255 / 4096) + 1`` levels of the exactly rounded value
+  ``floor((255 A_true + 2048) / 4096)``, because the two are rounded separately. That is 5 levels for one
+  record, 10 for two and 15 for three.
+
+The bound adds the worst case of every term. We measured the gap with ``model/area_error.py``, seed 2024,
+on 8 panels of 128 lines with 1,360 random records that keep the DMA contract (:doc:`interface`,
+"Records"), share no area and set no flag at either lane count:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pixels
+     - Count
+   * - Covered (exact or rendered area above zero)
+     - 150,249
+   * - Partly covered (exact area below 4096)
+     - 42,158
+   * - Gray value differs from the exactly rounded area
+     - 4,457
+   * - by one, two, three levels
+     - 4,118, 335, 4
+   * - Beyond the bound
+     - 0
+
+The largest difference is 3 levels and the largest area error 51.5 square sub-pixels (3.2 levels). A
+slanted record shows the miss: with ``PANEL_LINES`` 64 and ``y0`` 506, ``y1`` 633, ``xl0`` 1594, ``xr0``
+1686, ``xl1`` 252, ``xr1`` 1759, pixel 26 of line 8 has area 2784 and gray 173, while the exact area is
+356352/127 (2805.9) and rounds to 175. Only the right edge crosses that pixel, and the rounding of its
+ends to whole sub-pixels accounts for nearly all of the 21.9 square sub-pixels. The model's tests check this pixel at
+both lane counts and hold every covered pixel of random panels to the bound above.
 
 Strip banks and line rotation
 -----------------------------
