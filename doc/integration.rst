@@ -209,11 +209,13 @@ Timing exceptions
      - The clocks are unrelated, and the synchronizers and the held data cover hold.
    * - ``set_max_delay 6.45 -ignore_clock_latency`` from ``rst_n`` and ``ring_rst_n``
      - ``func``
-     - Both resets reach only the clear pins of two-stage reset synchronizers, and one core period bounds
-       the spread of assertion over them.
+     - ``rst_n`` reaches only the data input of the core reset synchronizer's first stage, and
+       ``ring_rst_n`` only the clear pins of the ring reset synchronizer. One core period bounds the delay
+       from each pin to those flops.
    * - ``set_false_path -hold`` from ``rst_n`` and ``ring_rst_n``
      - ``func``
-     - Release is timed at the synchronizer outputs, so the raw resets have no hold relation to a clock.
+     - The logic takes each reset at the synchronizer outputs, so the raw resets have no hold relation to
+       a clock.
 
 Loader port
 -----------
@@ -247,19 +249,21 @@ read.
 Resets
 ------
 
-Both resets are active low. Each asserts at once and is released through a two-stage synchronizer on its
-clock, so the logic behind a port leaves reset on the second rising edge of its clock after the input rises.
-Each clock must run for its reset to be released. The two resets may be applied alone and released in either
-order:
+Both resets are active low. ``rst_n`` is taken through a two-stage synchronizer on ``clk`` at both edges, so
+the core enters reset on the second rising ``clk`` edge after ``rst_n`` falls and leaves it on the second after
+``rst_n`` rises. ``ring_rst_n`` asserts at once and is released through a two-stage synchronizer on
+``ring_clk``. Both clocks must run while either reset is asserted and for four ``ring_clk`` cycles after it is
+released, and ``ring_clk`` may otherwise stop between accesses. The two resets may be applied alone and
+released in either order:
 
 - A core reset (``rst_n``) clears the datapath, the edge lists and the core registers, keeps the grid memory,
-  and holds ``s_axis_tready`` and ``plane_valid`` low. The ring node answers requests for this node with an
-  error response while it lasts. Beats and words in flight are lost, so the DMA and the loader restart with a
+  and holds ``s_axis_tready`` and ``plane_valid`` low. Requests for this node that reach the core while it is
+  in reset get an error response. Beats and words in flight are lost, so the DMA and the loader restart with a
   new panel.
 - A ring reset (``ring_rst_n``) stops forwarding on the ring and drops the node's state, with any access in
   flight left unanswered. The datapath keeps running with the parameters it holds.
 - The ring master waits two ``ring_clk`` cycles after ``ring_rst_n`` rises before it sends. A request for this
-  node that ends within four ``ring_clk`` cycles after ``rst_n`` rises can still get an error response.
+  node whose last byte arrives after ``rst_n`` rises is served.
 - With ``test_mode`` high both synchronizers are bypassed and the resets act straight from the pins.
 
 The grid memory is cleared by neither reset, so software loads the rows that a panel uses before its first
@@ -271,20 +275,21 @@ Reset pins
 In ``func`` the chip need meet no timing relation between ``rst_n`` or ``ring_rst_n`` and either clock, and
 the timing models give these pins no arc. That is enough for these reasons:
 
-- Each pin reaches only the clear pins of reset synchronizers, which act on assertion at once, in any phase
-  of the clock.
-- Release is taken by two flops of each clock before the logic leaves reset, so a release near a clock edge
-  costs at most one cycle and is never seen by part of the logic only. Recovery and removal of the logic
-  are timed inside the block from the synchronizer outputs.
-- The spread of assertion over the synchronizers is bounded inside the block to one core period from the
-  pin, which sign-off checks on the layout (slack +4.70 ns on ``rst_n`` and +2.95 ns on ``ring_rst_n`` at
-  slow in R08).
+- ``rst_n`` reaches only the data input of the first stage of the core's two-flop reset synchronizer, which
+  takes it in any phase of ``clk``. ``ring_rst_n`` reaches only the clear pins of the ring reset
+  synchronizer, which act on assertion at once, in any phase of ``ring_clk``.
+- Both edges of ``rst_n``, and the release of ``ring_rst_n``, are taken by two flops of the clock before the
+  logic sees them, so a change near a clock edge costs at most one cycle and is never seen by part of the
+  logic only. Recovery and removal of the logic are timed inside the block from the synchronizer outputs.
+- The delay from each pin to its synchronizer flops is bounded inside the block to one core period, which
+  sign-off checks on the layout. The bound on ``ring_rst_n`` was met by +2.95 ns at slow in R08.
 
-What the chip must meet is functional: a clean, glitch-free level at each pin, and the pin's clock running
-while the reset is released, with the waits after release that "Resets" gives.
-In ``shift`` the tester drives both pins as inputs on their own clocks, and the models carry those arcs. Their
-paths into the other clock's synchronizer, which exist only through the ``test_mode`` bypass, are left out
-like the ``func`` bounds, since the tester holds both resets inactive while the chains shift.
+What the chip must meet is functional: a clean, glitch-free level at each pin, and both clocks running as
+"Resets" gives.
+In ``shift`` the tester drives both pins as inputs on their own clocks, and the models carry those arcs. The
+path of ``ring_rst_n`` into the core's synchronizer of the ring reset, which exists only through the
+``test_mode`` bypass, is left out like the ``func`` bounds, since the tester holds both resets inactive while
+the chains shift.
 
 Configuration ring
 ------------------
@@ -418,9 +423,8 @@ the chip should drive these from a short stub or place a diode beside them.
 The timing models were checked against flat timing as for ``windward``: no port differed by more than 8 ps
 (the hold of ``ring_in_data[4]`` at slow, against a derate share of 100 ps), the largest difference in the
 model's favour was 2 ps (the setup of ``rst_n`` in ``shift``, derate share 365 ps), and the reset pins have
-no arc in ``func``, with flat timing meeting their bounds by 4.55 ns (``rst_n``) and 4.02 ns
-(``ring_rst_n``) at slow. Under the kit's cell Liberty 0.1.4 the derivative reads about 0.16 ns slower at
-slow than its models state.
+no arc in ``func``, with flat timing meeting the ``ring_rst_n`` bound by 4.02 ns at slow. Under the kit's
+cell Liberty 0.1.4 the derivative reads about 0.16 ns slower at slow than its models state.
 
 Spare cells and the metal revision
 ----------------------------------

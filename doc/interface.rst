@@ -25,7 +25,8 @@ Ports
      - in
      - 1
      - async
-     - Core reset, active low, asserted asynchronously, released through a two-stage synchronizer
+     - Core reset, active low, taken through a two-stage synchronizer on both edges. The core enters
+       reset on the second ``clk`` edge after ``rst_n`` falls, so ``clk`` must run while it is low.
    * - ``s_axis_tdata``
      - in
      - 64
@@ -238,7 +239,7 @@ not necessarily consecutive.
 A request with a hop count of zero is for this node. Any other request is forwarded with its hop
 count decreased by one, and responses are forwarded unchanged. The node answers its own request with
 a response packet of the same address and hop count zero, whose data is the value read (read) or the
-value written (write). An error response carries the request's data unchanged. The response's six
+request's data (write). An error response carries the request's data unchanged. The response's six
 bytes are sent in consecutive cycles, starting at most 24 ``ring_clk`` cycles after the last byte of the
 request.
 
@@ -249,7 +250,7 @@ boundaries, so a ring reset must be applied to every node after a framing error.
 An access is answered with an error response when:
 
 - the address is not in the register table, or a read-only register is written;
-- the core is in reset, or the core reset is asserted while the access is in flight;
+- the core is in reset when the request reaches it, or enters reset before the access is performed;
 - a shadow register or ``ARM`` is written while a parameter set is armed or in flight;
 - ``ARM`` is written with 1 for a line that has already started (see below).
 
@@ -439,8 +440,12 @@ Where requests meet
    * - ``ARM`` for a line already started
      - Error response, set unarmed and still writable.
    * - Ring access against a core reset
-     - Error response. An access in flight when the core reset asserts is dropped and answered with
-       an error response.
+     - An access is in flight until the core has performed it and the ring node has its acknowledge. A
+       request that reaches the core while it is in reset, or whose access has not been performed when
+       the core enters reset, is dropped and answered with an error response. An access answered
+       normally was performed, even where the core reset then clears the register it wrote. An error
+       response means that it was not performed, so a ``GRID_DATA`` write answered with an error leaves
+       the word unchanged.
    * - Ring access against a ring reset
      - An access in flight when the ring reset asserts gets no response. If the reset asserts by the
        ``ring_clk`` cycle after the request's last byte, the core never sees the access. Later, the
@@ -450,23 +455,25 @@ Resets
 ------
 
 A core reset alone clears the datapath, the edge lists and the core registers (the displacement
-grid memory keeps its contents), drops
-``s_axis_tready`` and ``plane_valid``, and makes the ring node answer every access for this node with
-an error response until the reset ends. Bytes for other nodes are still forwarded. Stream beats and
-plane words in flight are lost, so the DMA and the loader restart with a new panel after a core reset.
+grid memory keeps its contents) and drops ``s_axis_tready`` and ``plane_valid``. Every access for this
+node that reaches the core during the reset gets an error response, and bytes for other nodes are still
+forwarded. Stream beats and plane words in flight are lost, so the DMA and the loader restart with a new
+panel after a core reset.
 
 A ring reset alone stops forwarding (``ring_out_valid`` low), drops the ring's own state and any
 access in flight, and leaves the datapath running with the parameters it holds.
 
-While a reset is asserted, its port does not accept a transfer. Each reset is released through a
-two-stage synchronizer, so the logic behind a port leaves reset on the second edge of its clock after
-the reset input rises.
+While a reset is asserted, its port does not accept a transfer. ``rst_n`` is taken through a two-stage
+synchronizer on ``clk`` at both edges, so the core enters reset on the second rising ``clk`` edge after
+``rst_n`` falls and leaves it on the second after ``rst_n`` rises. ``ring_rst_n`` asserts at once and is
+released through a two-stage synchronizer on ``ring_clk``. Both clocks must run while either reset is
+asserted and for four ``ring_clk`` cycles after it is released. ``ring_clk`` may otherwise stop between
+accesses.
 
 - ``s_axis_tready`` is low during a core reset and until the edge setup has left it. A beat offered in
   the first cycle after ``rst_n`` rises is held by the DMA and accepted once ``s_axis_tready`` is high.
 - The ring node ignores ``ring_in_valid`` during a ring reset and up to the second ``ring_clk`` edge after
   ``ring_rst_n`` rises. The ring master waits two ``ring_clk`` cycles after the reset before it sends.
-- The ring side sees the core reset through a synchronizer of its own. A request that ends within four
-  ``ring_clk`` cycles after ``rst_n`` rises can still get an error response, and a later one is served.
-  A request for this node in the first ``ring_clk`` cycle after ``rst_n`` rises therefore gets an error
-  response and changes no register.
+- A request for this node whose last byte arrives after ``rst_n`` rises is served. One that reaches the
+  core while the core is still in reset (three ``clk`` edges after the ``ring_clk`` edge that follows its
+  last byte) gets an error response and changes nothing.

@@ -200,17 +200,20 @@ Side  Stage    Registers                               Work
 ====  =======  ======================================  ========
 ring  Receive  ``byte_index_q``, ``held_*_q``          frames bytes 0 to 5 by count, keeps a request for this node
 ring  Forward  ``out_valid_q``, ``out_data_q``         passes other bytes on a cycle later, hop count less one on a request
-ring  Issue    ``request_toggle_q``                    toggles the request a cycle after the last byte, or sends an error while the core is in reset
+ring  Issue    ``request_toggle_q``                    toggles the request a cycle after the last byte
 core  Detect   ``request_q``, ``state_q``              three clk stages, then the decode
-core  Answer   ``held_*_q``, ``acknowledge_toggle_q``  plain registers at once, ``ARM`` after the sequencer, ``GRID_DATA`` after the grid port
+core  Answer   ``held_*_q``, ``acknowledge_toggle_q``  acknowledge in the edge that performs the access: a register when taken, ``ARM`` when the sequencer answers, a ``GRID_DATA`` write at the grid memory write, a read when its data is captured
 ring  Wait     ``acknowledge_q``                       three ``ring_clk`` stages back
 ring  Send     ``send_*_q``                            six response bytes in consecutive cycles
 ====  =======  ======================================  ========
 
-Held address and data have no reset. Each toggle passes three stages, one more than the other side's reset,
-and each side clears its toggle state while the other is in reset. After a core reset the register file waits
-for its 6-bit count ``holdoff_q`` to fill, about ten ``ring_clk`` cycles, before it takes a request. An ``ARM``
-write is answered three clk cycles after ``arm_request``. Neither side has an enable.
+Held address and data have no reset. Each toggle passes three stages. The ring node passes every request
+for this node to the core and sends what the core answers. The core drops a pending or unperformed access
+while it is in reset and answers it with an error. The acknowledge toggle, the copy of the request toggle and
+the held response are link state, which the core reset keeps and the ring reset clears, on the core side
+through a two-stage ``clk`` synchronizer. The request toggle passes one stage more than that synchronizer,
+so a toggle cleared by a ring reset is never taken as a request. An ``ARM`` write is answered three clk
+cycles after ``arm_request``. Neither side has an enable.
 
 Sequencer
 ---------
