@@ -329,12 +329,13 @@ writes. Values are given after a core reset.
      - ``VWEIGHT``
      - RO
      - 0
-     - Vertical weight in use by the warp
+     - Vertical weight in use by the warp. A set whose ``SHADOW_VWEIGHT`` was above 64 reads 64.
    * - 0x30
      - ``GRID_ADDR``
      - RW
      - 0
-     - Grid word address in 7:0 (row in 7:5, node in 4:0). Incremented after each ``GRID_DATA`` access.
+     - Grid word address in 7:0 (row in 7:5, node in 4:0). Incremented after each ``GRID_DATA`` access,
+       modulo 256.
    * - 0x34
      - ``GRID_DATA``
      - RW
@@ -439,6 +440,11 @@ Where requests meet
      - The write is refused with an error response, and the set in flight is unchanged.
    * - ``ARM`` for a line already started
      - Error response, set unarmed and still writable.
+   * - Disarm (``ARM`` written with 0) against the apply of its set
+     - A disarm that reaches the core before the warp starts the set's line disarms it. One that arrives
+       while bit 1 is set gets an error response. One that arrives after the set has reached the dose
+       unit gets a normal response and changes nothing, so its response alone does not tell whether the
+       set was applied.
    * - Ring access against a core reset
      - An access is in flight until the core has performed it and the ring node has its acknowledge. A
        request that reaches the core while it is in reset, or whose access has not been performed when
