@@ -242,8 +242,9 @@ A record is two beats. The DMA contract in :doc:`interface` has these rules:
   limits on live records, slices per group and carried slices hold.
 
 A record that breaks a rule is discarded or rendered by a defined rule and sets a sticky flag in ``STATUS``,
-and the stream is not stopped for it. The edge setup takes a record every ten cycles at most, and
-``s_axis_tready`` is low while a complete record waits to be taken. Bits 63 to 60 of both beats are not
+and the stream is not stopped for it. The edge setup takes one record every ten cycles in steady state.
+With free edge banks and the stream at full rate it accepts the first records 4 and 13 cycles apart, then
+10. ``s_axis_tready`` is low while a complete record waits to be taken. Bits 63 to 60 of both beats are not
 read.
 
 Resets

@@ -191,9 +191,11 @@ A panel is the sequence of records up to and including the one whose second beat
 panel's first record. Lines with no record are rendered as zero coverage.
 
 ``s_axis_tready`` is low while the core is in reset and whenever the edge setup's input register is
-full. That happens while a record waits for the slope division (one record every 10 cycles at most),
-behind copies and appends that are still being written, and while the band that a record belongs to has
-no free edge bank yet. A beat can be accepted while earlier records are written.
+full. That happens while a record waits for the slope division, behind copies and appends that are still
+being written, and while the band that a record belongs to has no free edge bank yet. A beat can be
+accepted while earlier records are written. The division takes one record every 10 cycles in steady
+state. With free edge banks and the stream at full rate the first records are accepted 4 and 13 cycles
+apart, then 10.
 
 Plane output
 ------------

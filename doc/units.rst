@@ -27,7 +27,7 @@ Write   1       ``write_*_q``                                 one bank write a c
 - With the divider free and the band open, word 0 of a record is written 18 cycles after its second beat, and
   the record is complete after 20 (21 for an append behind a tail). A panel's first record waits at least
   three more cycles for its band to open.
-- The divider holds a record for ten cycles, so the stream carries one record in ten cycles at most.
+- The divider holds a record for ten cycles, so the stream carries one record in ten cycles in steady state.
 - ``divide_start_q`` starts the dividers. It is loaded in the same cycle as ``take_q``, with the discard
   decision that ``checked_discard`` takes in that cycle, and so always equals ``take_q`` with a kept record.
   It has its own register because it selects 140 operand bits ahead of three subtract steps. Decoded from
