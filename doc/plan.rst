@@ -477,6 +477,33 @@ The fetch therefore fits the budget of 280 cycles with 12 to spare, and the miss
 against the 6 budgeted. The counts leave out the coverage's extra rounds where the slices of a group share
 a cell column, which were zero on this case.
 
+Loads that keep the line time
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At either lane count a line takes the groups and 8 cycles of start handshake and pipeline drain, so the line
+time holds on a load whose walk stalls, further passes (2 cycles each) and window misses (1 cycle each) take
+16 cycles a line or fewer in the mean. The line time follows the window misses more than the number of
+records. The sustained workload has these properties, and ``model/line_time.py`` counts the events for any
+other load:
+
+- The loader holds ``plane_ready`` high. A low ``plane_ready`` holds the whole datapath, and its cycles add
+  to the line time.
+- A band holds at most 85 records (81 and 24 on the workload), and a line reads few enough of them that the
+  walk, at the costs given above, keeps ahead of the sweep. Outside a band's first line the workload reads
+  at most 29 records a line and 3 in one bucket, and the sweep never waits. Its line 0 reads all 81 records
+  of band 0 and waits 28 cycles at 8 lanes, which the band's other lines pay back in the mean.
+  ``line_budget``, 85 records in one band, reads up to 24 a line without a wait, while the 72 records a line
+  of ``miss`` cost 6 cycles.
+- No pixel is crossed by more than two edges and no group has more than four crossing edges, so no group
+  takes a further pass.
+- The grid is smooth: dx within 87 sub-pixels (1.4 pixels) either way and changing by at most 48 sub-pixels
+  (0.75 pixel) between nodes, dy within 24 sub-pixels. The fetch then misses on no group at 4 lanes and on 4
+  groups a line at 8 lanes (groups 0, 85, 87 and 176).
+
+A grid that never clamps can still cost far more. The zigzag of ``miss`` at 8 lanes changes dx by 62 pixels
+between nodes, the most that fits the window, and its misses hold the datapath for 90 cycles a line, which
+the model counts as 360 cycles a line.
+
 Size and RTL freeze
 -------------------
 
