@@ -31,10 +31,11 @@ as in ``design.json``.
    * - DR-3
      - A reset of one side alone flips the ring toggle handshake and produces a write of zero or a replay.
      - high
-     - Crossing registers take the other side's reset through their own synchronizer, detectors idle while
-       the other side is in reset, in-flight accesses are dropped with an error.
+     - The link state is cleared by the ring reset only, through a synchronizer on each side. The core
+       reset is taken on ``clk`` edges, and the core moves the acknowledge in the edge that performs an
+       access and drops an unperformed one with an error while in reset.
      - Bench runs ``reset_core`` and ``reset_ring``, each reset alone in mid-write and mid-read, then an
-       access right after the reset.
+       access right after the reset; ``reset_core`` sweeps a core reset across a ``GRID_DATA`` write.
    * - DR-4
      - dy of one line needs row y+2, and a steep dx rise needs four strip words, so the miss never clears.
      - high

@@ -348,26 +348,28 @@ one clock domain: chains 0 to 14 on ``clk``, chain 15 on ``ring_clk``. Clock gat
 ``sg13g2_slgcp_1`` with the test enable on ``scan_en``, and they, the SRAMs and the synchronizers are
 instantiated through wrappers.
 
-``rst_n`` and ``ring_rst_n`` assert asynchronously and are released through two-stage synchronizers,
-which ``test_mode`` bypasses for scan.
+``ring_rst_n`` asserts asynchronously and is released through a two-stage synchronizer. ``rst_n`` passes a
+two-stage synchronizer without clear on both edges, so the core enters and leaves reset on a ``clk`` edge and
+no access is cut between two of its registers. ``test_mode`` bypasses both synchronizers for scan.
 
 Ring writes and reads cross to ``clk`` as held address and data, qualified by a request toggle that passes a
-two-stage synchronizer, with an acknowledge toggle back. To keep a reset of one side from corrupting a
-capture on the other:
+three-stage synchronizer, with an acknowledge toggle back. The rules that keep a reset of one side from
+corrupting a capture on the other are:
 
 - held address and data registers have no reset;
-- each side takes the other side's reset only through a synchronizer of its own clock, for assertion and
-  release, and clears its toggle state from that;
-- the request toggle passes one synchronizer stage more than the other side's reset, so a request that was
-  in flight when that reset asserted is never seen as new;
-- neither toggle detector runs while the other side is in reset, and an access in flight at either reset is
-  dropped (answered with an error response when the ring side survives).
+- the toggles and the held response belong to the link, which the ring reset clears (on the core side through
+  a two-stage ``clk`` synchronizer) and the core reset leaves alone;
+- the request toggle passes one synchronizer stage more than the ring reset, so a request that was in flight
+  when the ring reset asserted is never seen as new;
+- the core moves the acknowledge in the edge that performs an access, and while it is in reset it drops every
+  access not yet performed with an error response, so the response tells truly whether the access was
+  performed. An access in flight at a ring reset gets no response.
 
 In ``shift`` no data crosses between the clocks. Every register of the layout is a scan flop on one of the
 16 chains, each chain on one clock, and ``scan_en`` selects the chain input, so each register takes its
 predecessor on its own clock. The paths between the clocks that timing still lists in ``shift`` end at D
-pins that the scan mux does not select, or start at a reset pin, which reaches the other side's synchronizer
-through the ``test_mode`` bypass and which the tester holds inactive while the chains shift. The crossing
+pins that the scan mux does not select, or start at ``ring_rst_n``, which reaches the register file's
+synchronizer through the ``test_mode`` bypass and which the tester holds inactive while the chains shift. The crossing
 check therefore searches ``func`` only, and the crossing entries of ``shift`` name the reset bypass alone.
 
 Memories
@@ -784,7 +786,9 @@ mutants over them.
    * - ``reset_core``
      - ``reset``
      - Core reset in mid-traffic with a ring write in flight, accesses during the reset, a ring request and a
-       beat in the first cycle after it, reset values, and a second reset before a fresh panel.
+       beat in the first cycle after it, reset values, a second reset before a fresh panel, and a
+       ``GRID_DATA`` write cut by a core reset 0 to 6 ``ring_clk`` cycles after its last byte, whose response
+       must match the word read back.
    * - ``reset_ring``
      - ``reset``
      - Ring resets in a write and in a read and just after the last byte of each, with no access replayed,
