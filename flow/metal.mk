@@ -10,6 +10,8 @@ TRIAL_METAL_LAYOUT = $(TRIAL_METAL)/layout
 TRIAL_METAL_SYNTH = $(TRIAL_METAL)/synth
 TRIAL_METAL_CHANGE = $(FLOW_LEVEL_DIR)/metal/trial_revision.txt
 TRIAL_METAL_REVISION = FF
+# The base-layer revision that REVISION bits 15:8 read, in hex
+BASE_REVISION_HEX = 02
 TRIAL_METAL_DEFINES = $(strip $(RTL_DEFINES) WINDWARD_METAL_REVISION=8'h$(TRIAL_METAL_REVISION))
 TRIAL_METAL_BENCH_FILES := $(call design_field,d["bench"]["files"])
 
@@ -76,7 +78,7 @@ $(TRIAL_METAL)/bench/passed: $(TRIAL_METAL)/bench/inputs.sum
 	rm -f $@
 	BENCH_NETLIST=$(TRIAL_METAL_LAYOUT)/windward.v BENCH_RUNS=ring \
 	    BENCH_PLUSARGS=+metal_revision=$$((16#$(TRIAL_METAL_REVISION))) $(SIM) $(TRIAL_METAL)/bench
-	grep -i -h 'REVISION 0x000001$(TRIAL_METAL_REVISION)' $(TRIAL_METAL)/bench/*ring*.log
+	grep -i -h 'REVISION 0x0000$(BASE_REVISION_HEX)$(TRIAL_METAL_REVISION)' $(TRIAL_METAL)/bench/*ring*.log
 	touch $@
 
 # BAD CHANGES
@@ -119,5 +121,5 @@ trial-metal-bad: $(TRIAL_METAL_START)/windward.odb
 	! BENCH_NETLIST=$(TRIAL_METAL_START)/windward.v BENCH_RUNS=ring \
 	    BENCH_PLUSARGS=+metal_revision=$$((16#$(TRIAL_METAL_REVISION))) $(SIM) $(TRIAL_METAL_BAD)/bench \
 	    > $(TRIAL_METAL_BAD)/bench.log 2>&1
-	grep -i -h 'REVISION reads 0x00000100, expected 0x000001$(TRIAL_METAL_REVISION)' $(TRIAL_METAL_BAD)/bench/*ring*.log
+	grep -i -h 'REVISION reads 0x0000$(BASE_REVISION_HEX)00, expected 0x0000$(BASE_REVISION_HEX)$(TRIAL_METAL_REVISION)' $(TRIAL_METAL_BAD)/bench/*ring*.log
 	@echo "trial-metal-bad: the metal stage and the ring test failed on each bad input, as they must"
