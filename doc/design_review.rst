@@ -174,17 +174,17 @@ Bench runs are named as in ``designs/windward_x8.json``.
      - The floorplan check and its bad case at the derivative's settings, and the timing of the window and
        capture paths in R11 to R14 (capture to window +2.47 ns in R14).
    * - DR-17
-     - Mutants 10 and 31 of the derivative (11 and 30 of ``windward``) survive the sign-off's draw, and its
+     - Mutants 10 and 32 of the derivative (11 and 31 of ``windward``) survive the sign-off's draw, and its
        prover does not decide them. Mutant 10 ties low the value that ``stop_found_q`` takes in the walk's
        ``LOOK`` when the bucket start is empty. The sign-off reports it at ``coverage_walk.sv`` line 341,
        the first line of that branch (``if (bucket_q != 5'd31) begin``), but the change covers all three
        outcomes of the branch, as ``stop_found_q <= 1'b0;`` would just after ``if (start_empty) begin``
-       (line 340). Mutant 31 compares lane 0 of slot 1's right edge against ``high_lane | 2`` in
+       (line 340). Mutant 32 compares lane 0 of slot 1's right edge against ``high_lane | 2`` in
        ``clear_lanes[j] = ((LANE_BITS+1)'(j) >= high_lane);`` (``coverage_slot.sv`` line 70).
      - low
      - A bench case aimed at both (right edges ending on group boundaries, zero-width records, edges at and
        past the line end) passed on the RTL and on both mutants at both lane counts, so it was not added.
-       Mutant 10's cleared value is overwritten in ``LOOK`` before ``READ2`` reads it, and mutant 31
+       Mutant 10's cleared value is overwritten in ``LOOK`` before ``READ2`` reads it, and mutant 32
        changes lane 0 only where the slice ends on the group's lower boundary, which the slice setup never
        offers. ``doc/plan.rst`` gives the argument and the proofs.
      - ``make formal`` (in CI): both mutants proved equal to the RTL by k-induction with ``scan_en`` low,
@@ -197,8 +197,8 @@ Spare cells and metal changes
 
 The plan's section on spare cells and the metal-programmable revision was read against the requirements,
 the interface and floorplan notes and the sign-off's help on its frozen and equivalence checks. The RTL
-change of release 1.3 (``REVISION`` and its tie pairs) and the metal change of release 1.3.1 take their
-reason from this section.
+change of release 1.3 (``REVISION`` and its tie pairs) and the metal-change stage take their reason from
+this section.
 
 .. list-table::
    :header-rows: 1
@@ -211,11 +211,10 @@ reason from this section.
      - Covered by
    * - DR-18
      - The bench of release 1.2 probes 0x38 as unmapped and its cases hold STATUS with six flags, so
-       ``REVISION`` at 0x38 fails the ring test of 1.3, and ``APPLIED`` in STATUS bit 6 fails
-       ``param_switch`` and the clear test of 1.3.1.
+       ``REVISION`` at 0x38 fails the ring test of 1.3.
      - high
      - The bench and case data follow each release. The model gives ``REVISION`` (word 8 of each case's
-       ``meta.hex``) and, from 1.3.1, bit 6 of STATUS. The unmapped probe moves to 0x3C, which stays unmapped.
+       ``meta.hex``). The unmapped probe moves to 0x3C, which stays unmapped.
      - Bench runs ``ring`` and ``reset_core`` at both lane counts: they fail on the release 1.2 RTL at the
        first ``REVISION`` read and pass on 1.3 (sign-off's bench in R18).
    * - DR-19
@@ -226,8 +225,8 @@ reason from this section.
      - Each bit drives pin A2 of a kept ``sg13g2_a21o_1`` (``u_regs/u_rev_read_<k>``) in the read path, and
        the layout keeps the 16 tie cells and their nets out of repair. Before the base is frozen, a trial
        metal change moves all eight nets on a copy of the 1.3 database.
-     - ``make trial-metal`` at both levels: the trial netlist reads ``REVISION`` as 0x000001FF in the bench's
-       ring test and proves equal to the RTL with metal revision 0xFF (R18).
+     - ``make trial-metal`` at both levels: the trial netlist reads ``REVISION`` as 0x000001FF (R18) and
+       0x000002FF (R19) in the bench's ring test and proves equal to the RTL with metal revision 0xFF.
    * - DR-20
      - Spares sized at one cluster every 350 um with a tie cell per input take about 23,700 um2, more than
        the derivative's headroom of about 19,700 um2 to 62.5% utilization.
@@ -243,4 +242,5 @@ reason from this section.
      - Every cluster holds two ``sg13g2_antennanp`` diodes. The metal-change stage routes without diode
        insertion and fails on any antenna violation, which is then fixed by a change of layer or a spare
        diode.
-     - Sign-off's ``antenna`` and ``frozen`` checks on both 1.3.1 layouts.
+     - The metal-change stage's antenna check in ``make trial-metal`` at both levels (0 violations in R18
+       and R19). Sign-off's ``frozen`` check has not yet judged a metal change.

@@ -17,8 +17,8 @@ Views
 reads each of them with a tool other than the one that wrote it. A view that cannot be written stops
 ``make views`` with an error that names it, and so does a missing sign-off report. The figures below come
 from run R08, which read back the views of the release 1.1 layout. Release 1.2 keeps that layout, and
-run R15 read its views back again with the same figures. Release 1.3 has a new layout, and run R18 read its
-views back, but the figures below were not taken from that run.
+run R15 read its views back again with the same figures. Releases 1.3 and 1.4 have new layouts, and runs R18
+and R19 read their views back, but the figures below were not taken from those runs.
 
 .. list-table::
    :header-rows: 1
@@ -77,33 +77,33 @@ Cell Liberty revision
 The block is signed off with the platform's copy of the kit's cell Liberty, revision 0.1.3, and the timing
 models are written with it. The kit's current revision 0.1.4 has the same delay and constraint tables within
 15 ps, but gives every input pin a capacitance range about 10% either side of the old value, and the timer
-loads setup paths with the top of that range and hold paths with the bottom. On the release 1.3 layouts,
-with sign-off's parasitics, in every mode and corner that sign-off times (run R18, ``make timing-revisions``):
+loads setup paths with the top of that range and hold paths with the bottom. On the release 1.4 layouts,
+with sign-off's parasitics, in every mode and corner that sign-off times (run R19, ``make timing-revisions``):
 
 =====================  ===============  ===============  ==============  ==============
 ``windward``           Setup, 0.1.3     Setup, 0.1.4     Hold, 0.1.3     Hold, 0.1.4
 =====================  ===============  ===============  ==============  ==============
-``func`` slow          +0.388 ns        +0.216 ns        +0.319 ns       +0.282 ns
-``func`` typical       +2.245 ns        +2.208 ns        +0.187 ns       +0.156 ns
-``func`` fast          +2.548 ns        +2.518 ns        +0.103 ns       +0.075 ns
-``shift`` slow         +17.623 ns       +17.538 ns       +0.320 ns       +0.283 ns
-``shift`` typical      +20.006 ns       +19.941 ns       +0.187 ns       +0.156 ns
-``shift`` fast         +21.338 ns       +21.285 ns       +0.103 ns       +0.075 ns
+``func`` slow          +0.405 ns        +0.222 ns        +0.324 ns       +0.285 ns
+``func`` typical       +2.246 ns        +2.212 ns        +0.194 ns       +0.167 ns
+``func`` fast          +2.547 ns        +2.519 ns        +0.112 ns       +0.081 ns
+``shift`` slow         +17.632 ns       +17.558 ns       +0.324 ns       +0.285 ns
+``shift`` typical      +20.026 ns       +19.970 ns       +0.194 ns       +0.167 ns
+``shift`` fast         +21.394 ns       +21.347 ns       +0.112 ns       +0.081 ns
 =====================  ===============  ===============  ==============  ==============
 
 =====================  ===============  ===============  ==============  ==============
 ``windward_x8``        Setup, 0.1.3     Setup, 0.1.4     Hold, 0.1.3     Hold, 0.1.4
 =====================  ===============  ===============  ==============  ==============
-``func`` slow          +0.339 ns        +0.181 ns        +0.323 ns       +0.289 ns
-``func`` typical       +2.267 ns        +2.215 ns        +0.191 ns       +0.162 ns
-``func`` fast          +2.562 ns        +2.531 ns        +0.109 ns       +0.087 ns
-``shift`` slow         +17.357 ns       +17.272 ns       +0.323 ns       +0.289 ns
-``shift`` typical      +19.853 ns       +19.789 ns       +0.191 ns       +0.162 ns
-``shift`` fast         +21.271 ns       +21.220 ns       +0.109 ns       +0.087 ns
+``func`` slow          +0.326 ns        +0.168 ns        +0.336 ns       +0.299 ns
+``func`` typical       +2.064 ns        +2.026 ns        +0.194 ns       +0.164 ns
+``func`` fast          +2.455 ns        +2.422 ns        +0.103 ns       +0.081 ns
+``shift`` slow         +17.008 ns       +16.927 ns       +0.336 ns       +0.299 ns
+``shift`` typical      +19.685 ns       +19.622 ns       +0.194 ns       +0.164 ns
+``shift`` fast         +21.144 ns       +21.093 ns       +0.103 ns       +0.081 ns
 =====================  ===============  ===============  ==============  ==============
 
-A chip timed with revision 0.1.4 therefore sees either block up to 0.2 ns slower at slow, up to 0.05 ns
-less hold at typical and up to 0.03 ns less hold at fast than the models state, and every figure stays
+A chip timed with revision 0.1.4 therefore sees either block up to 0.19 ns slower at slow, up to 0.03 ns
+less hold at typical and up to 0.04 ns less hold at fast than the models state, and every figure stays
 positive. The SRAM Liberty is the same in both places.
 
 Pins
@@ -316,14 +316,14 @@ needs a lockup latch. The chains exist only in the layout netlist, since the RTL
      - Flops each
    * - 0 to 14
      - ``clk``
-     - 892 (chains 1, 3, 6, 8, 11, 13) or 891 (the others)
+     - 891
    * - 15
      - ``ring_clk``
-     - 72
+     - 68
 
-The lengths are those of the release 1.3 layout (run R18), 13,443 flops in all, the 44 spare flops
+The lengths are those of the release 1.4 layout (run R19), 13,433 flops in all, the 44 spare flops
 included. In ``shift`` both clocks run at 25 MHz with ``scan_en`` and ``test_mode`` held at 1, so a full
-load of the longest chain takes 892 cycles (35.7 us). ``scan_en`` shifts the chains and opens every clock
+load of the longest chain takes 891 cycles (35.6 us). ``scan_en`` shifts the chains and opens every clock
 gate, and ``test_mode`` bypasses the reset synchronizers. Both are held at 0 in ``func``, where a value on
 ``scan_out`` is not defined.
 
@@ -438,6 +438,7 @@ Release     Base layers      Metal revision   ``REVISION``
 ==========  ===============  ===============  ==============
 1.2         \-               \-               unmapped
 1.3         1                0                0x00000100
+1.4         2                0                0x00000200
 ==========  ===============  ===============  ==============
 
 Each cluster holds 29 cells: two scan flops on ``clk``, three NAND2, two NOR2, three inverters, two MUX2,

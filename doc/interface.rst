@@ -346,7 +346,7 @@ writes. Values are given after a core reset.
    * - 0x38
      - ``REVISION``
      - RO
-     - 0x00000100
+     - 0x00000200
      - Base-layer and metal revision (fields below)
 
 Addresses 0x3C to 0xFC are not mapped, and an access to one of them, or to an address that is not a
@@ -389,7 +389,7 @@ Fields of ``REVISION``:
      - Value
    * - 15:8
      - Base-layer revision
-     - 1 in this release. It changes only with new base layers.
+     - 2 in this release. It changes only with new base layers.
    * - 7:0
      - Metal revision
      - 0 in this release. It changes with each release made in the metal layers alone.

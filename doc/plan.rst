@@ -855,7 +855,7 @@ not finish on them. ``make formal`` proves both at module level (see "Proofs of 
    * - 11
      - ``coverage_walk``: ``stop_found_q`` cleared in state ``LOOK`` where the bucket start is empty
      - Equivalent
-   * - 30
+   * - 31
      - ``coverage_slot`` of slot 1: bit 1 of the right edge's ``high_lane`` stuck at 1 in the lane 0
        compare
      - Equivalent
@@ -871,7 +871,7 @@ only to ``LOOK`` of the next bucket or line, or to ``FINISH``, and every way int
 through ``LOOK`` with a non-empty start and a free list, which clears ``stop_found_q`` in both versions.
 The cleared value is therefore overwritten before it is read.
 
-Mutant 30 changes the compare ``0 >= high_lane`` of lane 0 for the right edge of slot 1, which decides
+Mutant 31 changes the compare ``0 >= high_lane`` of lane 0 for the right edge of slot 1, which decides
 only when ``high_step`` is 0. Setting bit 1 maps ``high_lane`` values 0 to 4 onto 2, 3, 2, 3 and 6, so
 the compare changes only where ``high_lane`` is 0. Both conditions together mean that the right edge's high
 end lies exactly on the left boundary of group ``g`` (``hi_r = 256g`` with 4 lanes).
@@ -893,11 +893,11 @@ With 8 lanes the sign-off's draw left three survivors before the ``line_budget_s
    * - 17
      - ``warp_fetch``: the ``tag_valid_q`` term of ``present[2][1]`` stuck at 0
      - Caught by ``line_budget_shift`` (line 5 took 520 cycles)
-   * - 31
-     - ``coverage_slot`` of slot 1: as mutant 30 with 4 lanes
+   * - 32
+     - ``coverage_slot`` of slot 1: as mutant 31 with 4 lanes
      - Equivalent
 
-Mutants 10 and 31 change the same sites as mutants 11 and 30, and the reasons above hold with 8 lanes. There
+Mutants 10 and 32 change the same sites as mutants 11 and 31, and the reasons above hold with 8 lanes. There
 ``high_lane`` has four bits, and setting bit 1 maps its values 0 to 8 onto 2, 3, 2, 3, 6, 7, 6, 7 and 10, so
 the lane 0 compare again changes only where ``high_lane`` is 0 (``hi_r = 512g``).
 
@@ -942,7 +942,7 @@ parameter. Each proof has a control, a change one line away that does alter an o
      - ``scan_en`` low
      - proved at depth 6, and a cover shows that the change reaches ``stop_found_q``
      - bit 0 of ``bucket_q``'s value stuck at 0 in the same branch: counterexample at step 3
-   * - Slot, mutants 30 and 31
+   * - Slot, mutants 31 and 32
      - a valid slice has ``right_high > group * 2^GROUP_SHIFT``
      - proved at depth 4 (both lane counts); without the assumption a slice ending on the group's lower
        boundary makes lane 0 crossing

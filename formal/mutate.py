@@ -91,7 +91,7 @@ def main():
     files = walk_variants(walk)
     files.update(walk_draws(walk))
     slot = (arguments.rtl / "coverage_slot.sv").read_text()
-    # Lane 0 is the site of sign-off mutants 31 and 30
+    # Lane 0 is the site of sign-off mutants 32 and 31
     files["coverage_slot_lane0.sv"] = slot_variant(slot, 0)
     files["coverage_slot_lane1.sv"] = slot_variant(slot, 1)
     # Slot 1 alone takes the changed slot, as in the sign-off's mutants
