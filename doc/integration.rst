@@ -257,10 +257,10 @@ the core enters reset on the second rising ``clk`` edge after ``rst_n`` falls an
 released, and ``ring_clk`` may otherwise stop between accesses. The two resets may be applied alone and
 released in either order:
 
-- A core reset (``rst_n``) clears the datapath, the edge lists and the core registers, keeps the grid memory,
-  and holds ``s_axis_tready`` and ``plane_valid`` low. Requests for this node that reach the core while it is
-  in reset get an error response. Beats and words in flight are lost, so the DMA and the loader restart with a
-  new panel.
+- A core reset (``rst_n``) clears the datapath, the edge lists and the core registers, keeps the grid
+  memory, and holds ``s_axis_tready`` and ``plane_valid`` low from the second ``clk`` edge after ``rst_n``
+  falls. Requests for this node that reach the core while it is in reset get an error response. Beats and
+  words in flight are lost, so the DMA and the loader restart with a new panel.
 - A ring reset (``ring_rst_n``) stops forwarding on the ring and drops the node's state, with any access in
   flight left unanswered. The datapath keeps running with the parameters it holds.
 - The ring master waits two ``ring_clk`` cycles after ``ring_rst_n`` rises before it sends. A request for this

@@ -471,15 +471,17 @@ panel after a core reset.
 A ring reset alone stops forwarding (``ring_out_valid`` low), drops the ring's own state and any
 access in flight, and leaves the datapath running with the parameters it holds.
 
-While a reset is asserted, its port does not accept a transfer. ``rst_n`` is taken through a two-stage
-synchronizer on ``clk`` at both edges, so the core enters reset on the second rising ``clk`` edge after
-``rst_n`` falls and leaves it on the second after ``rst_n`` rises. ``ring_rst_n`` asserts at once and is
-released through a two-stage synchronizer on ``ring_clk``. Both clocks must run while either reset is
-asserted and for four ``ring_clk`` cycles after it is released. ``ring_clk`` may otherwise stop between
-accesses.
+While the logic behind a port is in reset, the port does not accept a transfer. ``rst_n`` is taken through
+a two-stage synchronizer on ``clk`` at both edges, so the core enters reset on the second rising ``clk``
+edge after ``rst_n`` falls and leaves it on the second after ``rst_n`` rises. ``ring_rst_n`` asserts at
+once and is released through a two-stage synchronizer on ``ring_clk``. Both clocks must run while either
+reset is asserted and for four ``ring_clk`` cycles after it is released. ``ring_clk`` may otherwise stop
+between accesses.
 
-- ``s_axis_tready`` is low during a core reset and until the edge setup has left it. A beat offered in
-  the first cycle after ``rst_n`` rises is held by the DMA and accepted once ``s_axis_tready`` is high.
+- ``s_axis_tready`` and ``plane_valid`` are low from the second ``clk`` edge after ``rst_n`` falls, and
+  ``s_axis_tready`` stays low until the edge setup has left reset. A beat or word taken in the two cycles
+  after ``rst_n`` falls is lost with the others in flight. A beat offered in the first cycle after
+  ``rst_n`` rises is held by the DMA and accepted once ``s_axis_tready`` is high.
 - The ring node ignores ``ring_in_valid`` during a ring reset and up to the second ``ring_clk`` edge after
   ``ring_rst_n`` rises. The ring master waits two ``ring_clk`` cycles after the reset before it sends.
 - A request for this node whose last byte arrives after ``rst_n`` rises is served. One that reaches the
