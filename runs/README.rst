@@ -192,3 +192,14 @@ violation count. Each run has its own record.
      - \-
      - 0 (router), 0 (deck)
      - 1,694,777 and 2,171,265
+   * - R19
+     - c0292f1, clean checkout
+     - both levels after the reset change, sign-off record in a run of its own, then whole sign-off with the
+       release bars, own checks, equivalence, views, pins against release 1.2, timing under both revisions,
+       view read-back, trial metal change; release 1.4
+     - +0.406 (``windward``), +0.327 (``windward_x8``), sign-off
+     - 0
+     - +0.113, +0.102
+     - \-
+     - 0 (router), 0 (deck)
+     - 1,684,077 and 2,155,961
