@@ -25,20 +25,21 @@ edge. Base-layer revision 2 marks the new layers (``REVISION`` 0x00000200).
 
 The bench's ``reset_core`` run now sweeps the reset from 0 to 6 ``ring_clk`` cycles after the last byte of
 a ``GRID_DATA`` write in 49 steps and requires an error response exactly where the word reads back
-unchanged. On the RTL of release 1.3 it failed at both levels::
+unchanged. On the RTL of release 1.3 the run stops first at its check that a request ending in the first
+``ring_clk`` cycle after ``rst_n`` rises is served, which that RTL answered with an error. With that check
+put back to its old expectation in a copy of the bench, the sweep failed at both levels::
 
     BENCH FAIL: a grid write was answered with an error response and was performed, D = 75.0 ns (15/8 ring_clk cycle)
     BENCH FAIL: a grid write was answered with an error response and was performed, D = 80.0 ns (16/8 ring_clk cycle)
 
 (four and eight lanes; an error with the word written came for every step from 75 to 155 ns and from 80 to
-155 ns). The run's check that a request ending in the first ``ring_clk`` cycle after ``rst_n`` rises is
-served also failed on that RTL, which answered it with an error. On the new RTL::
+155 ns). On the new RTL::
 
     grid write cut by a core reset at D = 0 to 240.0 ns in 49 points: 12 error responses (last at 55.0 ns), 37 normal responses (first at 60.0 ns)
     grid write cut by a core reset at D = 0 to 240.0 ns in 49 points: 13 error responses (last at 60.0 ns), 36 normal responses (first at 65.0 ns)
 
 The sweep sets only the delay from the ``ring_clk`` edge. The phase of ``clk`` against ``ring_clk`` is
-whatever each step gives, and no step lands within a register's setup window of a ``clk`` edge.
+whatever each step gives, and no step is aimed at a register's setup window of a ``clk`` edge.
 
 Run
 ---
