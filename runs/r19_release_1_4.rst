@@ -195,5 +195,6 @@ run. It took 64 minutes, the longest set (extra set 0) about 60 of them::
             note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
             note: density was not checked
 
-The deck ran 862 rules with no marker. The extra rule sets were not run on the release 1.4 layout of
-``windward_x8``.
+The deck ran 862 rules with no marker. ``make LEVEL=windward_x8 signoff-drc-extra SIGNOFF_WHOLE_JOBS=8``
+then ran the same on the derivative (DEF sha256 35d072a9) and passed in 5,740 s, 862 rules with no marker.
+Extra set 0 was again the longest.

@@ -43,7 +43,7 @@ those of the record's run. `make trial-metal` moved all eight metal-revision net
 a copy of each final database: the ring test read `REVISION` as 0x000002FF on the trial netlists, and both
 proved equal to the RTL at metal revision 0xFF (R19). `make views-readback` read every view of `windward_x8`
 back, and every view of `windward` but for one antenna figure (see Open). The kit's extra DRC rule sets passed on
-the `windward` layout in a run of its own; they were not run on the derivative's.
+both layouts in runs of their own.
 
 ### `windward`, four lanes
 
@@ -105,7 +105,7 @@ the `windward` layout in a run of its own; they were not run on the derivative's
 | Static IR drop | 3% per rail | 0.093% (1.12 mV) on VSS, 0.081% (0.97 mV) on VDD | R19 at c0292f1 sign-off |
 | Routing on Metal1 to Metal5, grid on Metal5 and TopMetal1 | no violation | 0 router violations, 0 antenna violations | R19 at c0292f1 sign-off |
 | DRC, main rules; LVS | clean | 0 markers; clean, 319,165 instances compared | R19 at c0292f1 sign-off |
-| DRC, the kit's extra rule sets | clean | not run on the release 1.4 layout (see Open) | \- |
+| DRC, the kit's extra rule sets | clean | 0 markers, 862 rules, in a run of its own (5,740 s) | R19, `make signoff-drc-extra` on the release layout |
 | Coverage | 90% of lines and branches | 99.30% and 98.47% | R19 at c0292f1 sign-off |
 | Mutants | 85% of all, 70% of control | 28 of 30 (93.3%), 20 of 20 | R19 at c0292f1 sign-off |
 | Equivalence | proved | final netlist against synthesis in sign-off; synthesis against the RTL and the final netlist, spares taken out, against synthesis in `make equiv` | R19 at c0292f1 |
@@ -153,9 +153,8 @@ the model at both lane counts, so they hold for both levels.
   stricter there. The gap, about 0.33 um2 at the clock buffer's gate, is close to the three patch
   rectangles of 0.104 um2 that the route puts on Metal2 to Metal4 over the buffer's via landings, which
   the check merges with the landings; that the view writer counts them apart was not confirmed (R19).
-- The kit's extra DRC rule sets were not run on the release 1.4 layout of `windward_x8` (last run on
-  release 1.2, R16). On `windward` they passed (R19). They check the SRAMs as black boxes, without the
-  density rules.
+- The kit's extra DRC rule sets passed on both release 1.4 layouts (R19), but check the SRAMs as black
+  boxes, without the density rules.
 - The `reset_core` sweep sets only the delay from the `ring_clk` edge, so the phase of `clk` at the reset is
   whatever each step gives. That a reset within a register's setup window of a `clk` edge still leaves the
   access whole rests on the core reset being taken on `clk` edges, which no test drives near an edge.
